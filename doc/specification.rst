@@ -1,0 +1,250 @@
+Gouveia-SAU specification
+=========================
+
+Gouveia-SAU is the typed image store and atomic unit of one shader cluster. It accepts eight-lane requests on its
+west edge, converts store texels to the surface's format, writes them into four cached banks, executes R32 integer
+and float atomics in those banks, and returns the prior values on the west edge. Each bank fills and evicts
+32-byte lines over its own L2 link on the east edge. The GPU carries one unit per shader cluster. The unit is
+built in ASAP7 at 850 MHz and is signed off at the SS corner (0.63 V, 100 C) for setup and at SS and FF for hold.
+
+The ports, operations, descriptor layout and ordering rules are in the interface document. This document gives
+the behaviour behind them, the structure that implements it, and its clocking. The floorplan and the derivation
+of its sizes and budgets are in the floorplan document.
+
+Levels
+------
+
+============= =============== =========================== =================================================
+Level         Module          Instances                   Memories
+============= =============== =========================== =================================================
+Top           ``sau``         one                         ``u_desc`` (``sau_ram_64x64``), 64 descriptors
+Pack          ``sau_pack``    ``u_pack``                  none
+Bank          ``sau_bank``    ``u_bank0`` to ``u_bank3``  ``u_data0`` to ``u_data3`` and ``u_tag``
+                                                          (``sau_ram_128x64``)
+============= =============== =========================== =================================================
+
+The pack and the bank are hardened partitions. The bank is hardened once and placed four times under one
+constraint set, so every bank instance is identical, has no parameter or strap that tells it its number, and
+must work in any of the four places.
+
+Data flow
+---------
+
+A request is registered at the west edge and its descriptor is read from ``u_desc`` in the next cycle. Address
+generation then computes the eight byte addresses and bounds. Stores go through the pack, ``LANES`` texels per
+cycle, while the top keeps each texel's byte address and lane in an in-order FIFO beside the pack. The merge stage
+joins the pack's output texels that fall in one 32-byte line into one line write with a 32-bit byte mask, and the
+crossbar sends each line write to the queue of its bank. Atomics skip the pack and go to the crossbar eight lanes
+at a time, one queue entry per lane. Each bank queue feeds its bank one operation per cycle. Results come back on
+the banks' ``rt_`` ports into the return collector, which returns them in request order.
+
+An atomic or a FLUSH waits at the crossbar until every older store has left the pack and the merge stage, because
+stores take the longer path. A FLUSH holds the request input until its response has left.
+
+Bank selection
+--------------
+
+The bank of a byte address ``a`` is::
+
+    bank[0] = a[5] ^ parity(a & 32'h03D9_CA80)
+    bank[1] = a[6] ^ parity(a & 32'h031A_D980)
+
+The two masks cover address bits 25:7 only, so the four lines of an aligned 128-byte block always lie in four
+different banks, and a row of RGBA32 texels spreads over all banks. The masks were chosen by search over image
+columns at the common widths 1,280, 1,920, 2,560 and 3,840 texels and at every power-of-two pitch. Over a column
+of 128 rows of R32 texels each bank receives between 30 and 34 of the lines at those widths, and exactly 32 at
+power-of-two pitches. The exclusive-or of the 2-bit fields of ``a[20:5]`` was rejected, because at a width of
+1,920 texels (a pitch of 240 lines) it maps every row of a column to bank 0. Because the bank receives only the
+address, it keeps ``a[6:5]`` of each line in its tag macro and never needs to know its own number.
+
+Conversions
+-----------
+
+Each channel of the input texel is an IEEE binary32 value. Every conversion rounds the exact real value to the
+nearest representable result, ties to even. A float32 denormal input is treated as its exact value, which is too
+small to give anything but zero in every format below.
+
+================== ====================================================================================
+Format             Channel conversion
+================== ====================================================================================
+R32, RGBA32        No conversion. The bits are stored as they are.
+RGBA8_UNORM        NaN gives 0. Otherwise ``x`` is clamped to [0, 1] and the code is ``round(255*x)``.
+RGBA8_SNORM        NaN gives 0. Otherwise ``x`` is clamped to [-1, 1] and the code is ``round(127*x)``,
+                   stored as an 8-bit two's complement value. The code -128 is never produced.
+RGBA8_SRGB         R, G and B: NaN and ``x <= 0`` give 0, ``x >= 1`` gives 255, and otherwise the code is
+                   the integer nearest to ``255*s(x)``, where ``s(x) = 12.92*x`` for ``x <= 0.0031308`` and
+                   ``s(x) = 1.055*x^(1/2.4) - 0.055`` above, evaluated exactly. No float32 input lies exactly
+                   halfway between two codes. A is converted as in RGBA8_UNORM.
+RGB10A2_UNORM      As RGBA8_UNORM, with 1,023 for R, G and B and 3 for A.
+R11G11B10_FLOAT    Unsigned floats with a 5-bit exponent of bias 15, and a 6-bit (R, G) or 5-bit (B)
+                   fraction, with denormals. NaN gives the exponent 31 and a fraction with only its top bit
+                   set. Negative values, -0 and -inf give 0, and +inf gives exponent 31 and fraction 0.
+                   A finite value that rounds above the largest finite value (65,024 for R and G, 64,512 for B)
+                   gives that largest value. A is not stored.
+RGBA16_FLOAT       IEEE binary16 with denormals, the sign kept, zero keeping its sign. NaN gives 16'h7E00.
+                   A value that rounds above 65,504 in magnitude gives infinity of its sign, as in IEEE 754.
+================== ====================================================================================
+
+Atomic operations
+-----------------
+
+Integer operations are defined in the interface document. The float operations work on binary32 words.
+
+FADD flushes denormal operands to zero of the same sign. It adds them exactly and rounds to nearest, ties to even.
+A rounded result whose magnitude is below 2^-126 is flushed to zero with the sign of the exact sum. An exact zero
+sum is +0, except that -0 plus -0 is -0. A result that rounds above the largest finite value is infinity of its
+sign. A NaN operand, or the sum of opposite infinities, gives 32'h7FC0_0000.
+
+FMIN and FMAX return one of their two operands bit for bit. If exactly one operand is NaN, the other is returned.
+If both are NaN, the result is 32'h7FC0_0000. Otherwise the operands are compared as real numbers, with -0 below
++0, and denormals are compared at their exact values.
+
+The old value, the value in memory before the lane took effect, is returned bit for bit.
+
+Bank
+----
+
+Each bank is a direct-mapped cache of 128 lines of 32 bytes. The line index is ``a[13:7]`` and the tag is
+``a[31:14]``. Data macro ``u_dataK`` holds bytes ``8K`` to ``8K+7`` of every line, at the line's index. The tag
+macro ``u_tag`` holds, for each index:
+
+======== ============= ===========================================================================
+Bits     Field         Meaning
+======== ============= ===========================================================================
+17:0     tag           ``a[31:14]`` of the line
+18       valid         The index holds a line
+19       full          Every byte of the line is valid
+51:20    dirty         Byte ``k`` differs from the L2
+53:52    low           ``a[6:5]`` of the line, used to rebuild its address for an eviction
+63:54    unused        Written as zero
+======== ============= ===========================================================================
+
+A line that is not full holds valid bytes only where it is dirty.
+
+Line writes and atomics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line write that hits writes its bytes and sets their dirty bits. A line write that misses evicts a dirty victim
+and allocates the line, not full, with the write's bytes dirty. No fill is sent for a line write.
+
+An atomic whose four bytes are valid (the line is full, or the four bytes are dirty) executes at once. Otherwise
+the bank evicts a dirty victim of another line, allocates the line not full, and sends a fill request that
+carries the number of the atomic's hazard-table entry. The fill response is merged under the line's dirty bytes,
+the line is marked full, and the atomic is replayed. An eviction writes the victim's dirty bytes under its dirty
+mask, with the address rebuilt from the tag, the index and the stored ``low`` bits.
+
+Hazards
+~~~~~~~
+
+The 16-entry hazard table holds every operation that must wait, for a fill or behind an older operation on its
+index. Entries match on the line index, not on the line, because a line on the same index would otherwise take
+the place that a fill is about to land in. An entry holds the operation's control, word, operand, compare value,
+collector entry and lane. A waiting line write keeps its data in a two-entry store-data buffer. The entry's
+number is the ``rsp_id`` of its fill.
+
+An operation is checked against the table and against every older operation in the pipeline stages ahead of the
+table insert and the tag write. A younger operation on the index of an older miss enters the table behind it and
+sends no fill of its own. A younger operation behind an older allocation takes the new tag state by a forward.
+An eviction takes, by a forward, the bytes of every older line write or integer atomic on that line that has not
+yet been written into the data macros, so that the L2 always receives the newest bytes.
+
+The bank lowers ``xb_ready`` while the free table entries, or the free store-data slots, are no more than the
+operations that can still arrive. Replays have priority over new operations at the macro reads, so a full table
+always drains.
+
+Fills return in any order. A response whose ``rsp_id`` names an entry that is not waiting for a fill is dropped,
+and ``l2_rsp_ready`` stays high for it.
+
+Atomic units
+~~~~~~~~~~~~
+
+The integer ALU executes one atomic per cycle. A younger atomic on the same word takes the ALU result register as
+its operand in the next cycle, so same-word integer atomics run at one per cycle. The float unit is a three-stage
+pipeline with no forward inside it, so same-word float atomics issue every third cycle.
+
+A three-bit reservation register marks the cycles in which float results will need the return port and the
+data-macro write port. An integer atomic, line write or fill merge whose slot is taken waits a cycle. Any
+operation on a word with a float atomic in flight waits for the float result, and so does an eviction of that
+line. Without this a younger line write could reach the macros before the float result and be overwritten.
+
+Results are written into the data macros one cycle after the ALU. The forward network covers that cycle, so no
+read and write of one macro address in one cycle is relied upon.
+
+FLUSH
+~~~~~
+
+A FLUSH waits until the hazard table and the pipeline are empty. The bank then walks its 128 indices, evicts every
+dirty line, clears every valid bit, and reports ``rt_flush`` once every eviction has been accepted by its link.
+
+Latency
+-------
+
+The table follows an integer atomic that hits alone, from the edge that accepts the request (edge 1) to the edge
+after which ``ret_valid`` is high.
+
+===== ======== ==============================================================
+Edge  Level    Step
+===== ======== ==============================================================
+1     top      Request register
+2     top      Descriptor read
+3     top      Address generation and bounds, eight lanes
+4     top      Crossbar into the bank's queue
+5     bank     Input register
+6     bank     Hazard check, tag and data macro reads
+7     bank     Tag compare, word select, operand register
+8     bank     ALU result register, which drives the ``rt_`` port
+9     top      Return collector
+10    top      Return register, ``ret_valid``
+===== ======== ==============================================================
+
+An integer atomic that hits therefore takes 10 cycles and a float atomic 12, against the limit of 14.
+
+Throughput
+----------
+
+================================================ ======== ===============================================
+Target                                           Limit    What sets it
+================================================ ======== ===============================================
+8-lane stores to distinct lines                  2 cycles ``LANES`` texels a cycle through the pack, one
+                                                          line write per bank per cycle
+Independent atomics                              4 a cycle eight lanes a cycle into the crossbar, one
+                                                          atomic per bank per cycle
+Same-address integer atomics                     1 a cycle the one-cycle ALU forward
+Same-address float atomics                       1 in 3   the three-stage float unit
+Atomic latency, hit, no contention               14       the pipeline above
+================================================ ======== ===============================================
+
+The testbench's workload run measures each figure in steady state, from request 32 to request 32+N of a
+back-to-back stream with N of at least 128. Stores are counted at acceptance and atomics at return. The store and
+independent-atomic streams include image rows and image columns, at a power-of-two pitch and at widths of 1,280,
+1,920, 2,560 and 3,840 texels. An atomic row stream puts its lanes on distinct lines (x a multiple of 8). The
+latency is the worst count from the accepting edge to ``ret_valid`` over integer and float atomics that hit alone.
+
+Memories
+--------
+
+All 21 macros are 1R1W register files with a bit-masked write, behind the wrappers ``sau_ram_64x64`` and
+``sau_ram_128x64``. A read returns data after the clock edge that samples the address. The kit ships these macros
+with a typical timing view only and no usable Verilog model, so the project provides its own models, and every
+timing figure through a macro carries a 10% derate and is an estimate.
+
+Clocking, reset and scan
+------------------------
+
+``clk`` enters on the west edge. Each partition's tree starts at its ``clk`` pin, and the top's tree balances the
+partitions' insertion delay, taken from their timing views, against the top's own registers and ``u_desc``.
+
+``rst_n`` passes two registers at the top before it fans out, and each partition registers it once more. Every
+flip-flop is a mux-D scan flip-flop with a synchronous reset, since the kit's scan flip-flops have no asynchronous
+reset. Registers that hold only data have no reset. Clock gates are ICG cells behind ``sau_clock_gate``, with the
+test enable on ``scan_en``, and gate every register group of 16 bits or more that has a load enable.
+
+The top has 18 scan chains: four for its own logic, two for the pack and three for each bank. No chain holds more
+than 3,000 flip-flops.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with their power pins on M6. The top has its own rails and
+straps and an M8 and M9 mesh over the whole die that reaches the partitions' M6 pins through M7. The static
+IR-drop limit of 3% is shared out as 2% at the top and 1% in each partition, with 2.5 mW for each SRAM macro.
