@@ -157,9 +157,14 @@ The design has one clock domain and one reset. The L2 end of every link must be 
 so a reset always resets the unit and its links together, and no fill request sent before a reset is answered
 after it.
 
-At every edge at which ``rst_n`` is low, no transfer takes place on any port, and every valid and ready output is
-low after that edge. Cached lines, dirty data, outstanding fills and requests in flight are lost. The descriptor
-table is not cleared, but its contents are unknown after a reset, so write every entry that you use again.
+``rst_n`` must be held low for at least three consecutive edges, because the banks see it through three
+registers and the L2 ends, which see it directly, must not leave reset before the banks have entered it.
+
+At every edge at which ``rst_n`` is low, no transfer takes place on any port. ``req_ready`` and ``ret_valid`` are
+low after the first such edge, and the L2 outputs (``l2_B_req_valid`` and ``l2_B_rsp_ready``) after the third.
+Until then the L2 end, which is already in reset, ignores them. Cached lines, dirty data, outstanding fills and
+requests in flight are lost. The descriptor table is not cleared, but its contents are unknown after a reset, so
+write every entry that you use again.
 
 After ``rst_n`` rises, each bank clears the valid bit of its 128 lines, one a cycle. ``req_ready`` and every
 ``l2_B_rsp_ready`` stay low until all four banks have finished, which takes at most 140 cycles. A request
@@ -193,7 +198,7 @@ Port                 Dir   Bits   Description
 ``xb_entry``         in    3      Return collector entry of an atomic or FLUSH
 ``xb_lane``          in    3      Lane of an atomic
 ``rt_valid``         out   1      A result is present; the top always accepts it
-``rt_flush``         out   1      The bank has finished the FLUSH of entry ``rt_entry``
+``rt_flush``         out   1      One-cycle pulse, with ``rt_valid`` low: the FLUSH of entry ``rt_entry`` is done
 ``rt_entry``         out   3      Return collector entry
 ``rt_lane``          out   3      Lane of an atomic result
 ``rt_data``          out   32     The word's prior value
@@ -204,8 +209,12 @@ Port                 Dir   Bits   Description
 ``scan_out``         out   3
 ==================== ===== ====== ========================================================================
 
-While ``xb_ready`` is high the bank must accept the operation presented, whatever it is. The top sends a FLUSH to
-all four banks, each of which reports ``rt_flush`` once.
+While ``xb_ready`` is high the bank must accept the operation presented, whatever it is, and it drops an
+unused code. The top sends a FLUSH to all four banks, each of which reports ``rt_flush`` once.
+
+A bank keeps ``a[6:5]`` with each line and hits only when they match too. Within the unit the hash sends each line
+to one bank, so two lines that differ only in ``a[6:5]`` never meet in one bank, but the bank's own testbench may
+send them, and the second then evicts the first.
 
 ``sau_pack``
 ~~~~~~~~~~~~
@@ -230,4 +239,6 @@ Port                    Dir   Bits         Description
 ======================= ===== ============ ======================================================================
 
 The pack has no backpressure. A group present on ``pk_in_*`` in cycle ``t`` is present on ``pk_out_*`` in cycle
-``t+4``, and the top sends a group only when it has room for the result.
+``t+4``, and the top sends a group only when it has room for the result. A lane whose ``pk_out_lane_valid`` bit is
+clear has all 128 data bits zero. A group with a reserved format gives zero data in every lane. The pack registers
+``rst_n`` once, so it ignores ``pk_in_*`` at an edge at which its ``rst_n`` is low and at the edge after it.

@@ -51,11 +51,25 @@ The bank of a byte address ``a`` is::
 
 The two masks cover address bits 25:7 only, so the four lines of an aligned 128-byte block always lie in four
 different banks, and a row of RGBA32 texels spreads over all banks. The masks were chosen by search over image
-columns at the common widths 1,280, 1,920, 2,560 and 3,840 texels and at every power-of-two pitch. Over a column
-of 128 rows of R32 texels each bank receives between 30 and 34 of the lines at those widths, and exactly 32 at
-power-of-two pitches. The exclusive-or of the 2-bit fields of ``a[20:5]`` was rejected, because at a width of
-1,920 texels (a pitch of 240 lines) it maps every row of a column to bank 0. Because the bank receives only the
-address, it keeps ``a[6:5]`` of each line in its tag macro and never needs to know its own number.
+columns at the common widths 1,280, 1,920, 2,560 and 3,840 texels and at every power-of-two pitch. The exclusive-or
+of the 2-bit fields of ``a[20:5]`` was rejected, because at a width of 1,920 texels (a pitch of 240 lines) it maps
+every row of a column to bank 0.
+
+No such hash spreads every column evenly at these widths. The table gives, for R32 columns at base 0, the lines
+that each bank receives. Power-of-two pitches from 1 to 2,048 lines give exactly a quarter to each bank.
+
+========= ============================ =================================== ================================
+Width     128 rows, column at x = 0    128 rows, worst line-aligned column 1,024 rows, most loaded bank
+========= ============================ =================================== ================================
+1,280     30 to 34                     28 to 36                            265
+1,920     30 to 34                     25 to 36                            263
+2,560     30 to 34                     29 to 35                            261
+3,840     31 to 33                     26 to 37                            265
+========= ============================ =================================== ================================
+
+A column store is limited by its most loaded bank, so the worst column at these widths needs up to 2.07 cycles per
+8-lane store over 1,024 rows, against 2.0 for an even spread. Because the bank receives only the address, it keeps
+``a[6:5]`` of each line in its tag macro and never needs to know its own number.
 
 Conversions
 -----------
@@ -73,12 +87,12 @@ RGBA8_SNORM        NaN gives 0. Otherwise ``x`` is clamped to [-1, 1] and the co
                    stored as an 8-bit two's complement value. The code -128 is never produced.
 RGBA8_SRGB         R, G and B: NaN and ``x <= 0`` give 0, ``x >= 1`` gives 255, and otherwise the code is
                    the integer nearest to ``255*s(x)``, where ``s(x) = 12.92*x`` for ``x <= 0.0031308`` and
-                   ``s(x) = 1.055*x^(1/2.4) - 0.055`` above, evaluated exactly. No float32 input lies exactly
-                   halfway between two codes. A is converted as in RGBA8_UNORM.
+                   ``s(x) = 1.055*x^(1/2.4) - 0.055`` above, evaluated exactly, including the small step of the
+                   piecewise definition at 0.0031308. No float32 input lies exactly halfway between two codes. A is converted as in RGBA8_UNORM.
 RGB10A2_UNORM      As RGBA8_UNORM, with 1,023 for R, G and B and 3 for A.
 R11G11B10_FLOAT    Unsigned floats with a 5-bit exponent of bias 15, and a 6-bit (R, G) or 5-bit (B)
                    fraction, with denormals. NaN gives the exponent 31 and a fraction with only its top bit
-                   set. Negative values, -0 and -inf give 0, and +inf gives exponent 31 and fraction 0.
+                   set. Other negative values, -0 and -inf give 0, and +inf gives exponent 31 and fraction 0.
                    A finite value that rounds above the largest finite value (65,024 for R and G, 64,512 for B)
                    gives that largest value. A is not stored.
 RGBA16_FLOAT       IEEE binary16 with denormals, the sign kept, zero keeping its sign. NaN gives 16'h7E00.
@@ -114,7 +128,7 @@ Bits     Field         Meaning
 17:0     tag           ``a[31:14]`` of the line
 18       valid         The index holds a line
 19       full          Every byte of the line is valid
-51:20    dirty         Byte ``k`` differs from the L2
+51:20    dirty         Byte ``k`` may differ from the L2 (an atomic sets its four bits even if the value is unchanged)
 53:52    low           ``a[6:5]`` of the line, used to rebuild its address for an eviction
 63:54    unused        Written as zero
 ======== ============= ===========================================================================

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no part in it. Each finding below was
+shown with a concrete failing case. The table gives the case, its severity, the fix now in the specification, and
+the test or run that covers it. Runs of the top-level testbench are named ``test=NAME``, and runs of the bank's
+own testbench ``bank:NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A STORE of 5 to an R32 word followed by an IADD of 1 on it. The IADD skips the pack, reaches the bank first
+       and returns the old value, and the store then overwrites the sum. The word ends at 5 instead of 6. A FLUSH
+       behind a store fails the same way.
+     - serious
+     - Atomics and FLUSH wait at the crossbar until every older store has left the pack and the merge.
+     - TESTS-DR1
+   * - DR-2
+     - An IADD on line A misses and waits for its fill. A STORE to line B on the same index evicts and allocates B,
+       and the fill of A lands under B's bytes. A later atomic on B returns A's data.
+     - serious
+     - The hazard table matches on the line index. FLUSH starts its walk only when the table and pipeline are
+       empty. An atomic miss with a dirty victim evicts first.
+     - TESTS-DR2
+   * - DR-3
+     - Two lanes of one XCHG on a word of an absent line. Lane 1 is checked before lane 0's miss is recorded, so
+       both send fills, and if lane 1's fill returns first the word ends with lane 0's value.
+     - serious
+     - Each operation is compared with the older operations ahead of the table insert and the tag write. A
+       younger operation behind an older miss waits behind it, and one behind an older allocation takes the new
+       tag state by a forward.
+     - TESTS-DR3
+   * - DR-4
+     - ``xb_ready`` is registered, so operations still arrive after the 16th entry is taken. The 17th stalls with
+       no free entry and blocks the replay that would free one.
+     - serious
+     - ``xb_ready`` falls while the free entries are no more than the operations that can still arrive, and
+       replays have priority at the macro reads.
+     - TESTS-DR4
+   * - DR-5
+     - A FADD at cycle t and an IADD on another word at t+2 reach the return port and the macro write port in the
+       same cycle, so one lane is lost and the returns stop.
+     - serious
+     - A three-bit reservation register marks float completion slots, and an operation whose slot is taken waits.
+       An atomic on a word with a float in flight waits for the float result.
+     - TESTS-DR5
+   * - DR-6
+     - Fill 0 is outstanding when ``rst_n`` is asserted. After reset a new miss takes entry 0, the stale fill 0
+       returns and is merged into the new line.
+     - serious
+     - The L2 end of every link is reset with ``rst_n``, as the integration notes require, and a response naming an
+       entry that waits for no fill is dropped.
+     - TESTS-DR6
+   * - DR-7
+     - With the bank chosen by ``addr[6:5]``, an 8-lane store of one column at a pitch that is a multiple of four
+       lines puts all eight lines in one bank and takes 8 cycles.
+     - serious
+     - The bank is a hash of the address bits above the line offset (see R2-5 for the final hash).
+     - TESTS-DR7
+   * - DR-8
+     - Hazard entries that hold whole line writes and two-entry skid buffers on 256-bit paths need about 2,500 um2
+       of flip-flops, 74% of the planned bank's free core.
+     - serious
+     - Entries hold control and operands only, waiting store data sits in a two-entry buffer, wide interfaces use
+       credits or one skid entry, and the bank outline is derived from its first synthesis.
+     - TESTS-DR8
+   * - DR-9
+     - About 1,350 pack pins on a 27 um edge, and 2,320 L2 port registers in a 3 um strip, do not fit.
+     - serious
+     - The pack's ports are on one long edge facing the crossbar, the pack carries texel data only, and the banks'
+       own ``l2_`` registers serve as the top's L2 port registers.
+     - TESTS-DR9
+   * - DR-10
+     - Each bank has at least 6,880 flip-flops and the top's own logic at least 9,280, so two chains each exceed
+       3,000 flip-flops.
+     - minor
+     - 18 chains, three a bank, two for the pack and four for the top's own logic, set again from synthesis.
+     - TESTS-DR10
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Two FADDs back up in a bank's queue with an R32 store to the last FADD's word behind them. The FADD writes
+       at edge 11 and the store by edge 10, so the FADD overwrites the store, which was younger.
+     - serious
+     - A line write to a word with a float atomic in flight, and an eviction of its line, wait for the float
+       result, as atomics already did.
+     - TESTS-R21
+   * - R2-2
+     - Rows 0 and 5 of a 4,096-wide R32 column fall in one bank on one index in consecutive cycles. Row 5 evicts
+       row 0's freshly allocated line with the macro's old bytes, and row 0's texel is lost.
+     - serious
+     - An eviction takes the bytes of every older line write or integer atomic on its line that is not yet in the
+       data macros.
+     - TESTS-R22
+   * - R2-3
+     - The hardened bank has no bank number, so a FLUSH of lines 0x00 and 0x20 (banks 0 and 1, same index and tag)
+       cannot rebuild ``addr[6:5]``, and three banks write back to wrong addresses.
+     - serious
+     - The tag macro keeps ``addr[6:5]`` of each line, and evictions use it.
+     - TESTS-R23
+   * - R2-4
+     - Fill requests carried no entry number, yet responses must return one in ``rsp_id``.
+     - serious
+     - A fill request carries its entry in ``l2_B_req_data[3:0]``, which the L2 returns in ``l2_B_rsp_id``.
+     - TESTS-R24
+   * - R2-5
+     - With the bank chosen by the exclusive-or of the 2-bit fields of ``addr[20:5]``, every row of a column of a
+       1,920-wide R32 image falls in bank 0.
+     - serious
+     - A new exclusive-or hash, chosen by search over columns at common widths and power-of-two pitches.
+     - TESTS-R25
+   * - R2-6
+     - About 3,060 north-south wires must pass below the crossbar band in a 25 um spine that has about 1,600
+       tracks.
+     - serious
+     - The crossbar band lies between ``u_bank1`` and ``u_bank2``, the request and return pins sit beside it,
+       the pack's ports reach it on M7 over the upper banks, and the spine is widened.
+     - TESTS-R26

@@ -1,0 +1,292 @@
+// Bank execute stage, atomic units and data writes
+
+module sau_bank_execute (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         port_reset_n,
+  input  logic         scan_en,
+
+  // Decided operation
+  input  logic         decide_execute,
+  input  logic [1:0]   decide_kind,
+  input  logic [3:0]   decide_op,
+  input  logic [29:0]  decide_addr,
+  input  logic [31:0]  decide_old,
+  input  logic [31:0]  decide_operand,
+  input  logic [31:0]  decide_compare,
+  input  logic [2:0]   decide_entry,
+  input  logic [2:0]   decide_lane,
+  input  logic         decide_forward,
+  input  logic [255:0] decide_write_data,
+  input  logic [31:0]  decide_write_mask,
+
+  // FLUSH completion
+  input  logic         flush_done,
+  input  logic [2:0]   flush_entry,
+
+  // Forward sources and waits of the lookup
+  output logic         execute_valid,
+  output logic         execute_integer,
+  output logic [6:0]   execute_index,
+  output logic [2:0]   execute_word,
+  output logic [19:0]  execute_line,
+  output logic [31:0]  execute_forward_mask,
+  output logic [255:0] execute_write_data,
+  output logic [2:0]   float_valid,
+  output logic [6:0]   float_index [3],
+  output logic [2:0]   float_word [3],
+  output logic [19:0]  float_line [3],
+  output logic         busy,
+
+  // Data macro write and the write that landed at the last edge
+  output logic         write_valid,
+  output logic [6:0]   write_index,
+  output logic [31:0]  write_mask,
+  output logic [255:0] write_data,
+  output logic         landed_valid,
+  output logic [6:0]   landed_index,
+  output logic [31:0]  landed_mask,
+  output logic [255:0] landed_data,
+
+  // Return port
+  output logic         rt_valid,
+  output logic         rt_flush,
+  output logic [2:0]   rt_entry,
+  output logic [2:0]   rt_lane,
+  output logic [31:0]  rt_data
+);
+
+  localparam logic [1:0] KIND_INTEGER = 2'd1;
+  localparam logic [1:0] KIND_FLOAT = 2'd2;
+
+  //-------------------------------------------------------------------------------------------------
+  // Operand register
+  //-------------------------------------------------------------------------------------------------
+
+  logic [1:0]  execute_kind;
+  logic [3:0]  execute_op;
+  logic [31:0] execute_old;
+  logic [31:0] execute_operand;
+  logic [31:0] execute_compare;
+  logic [2:0]  execute_entry;
+  logic [2:0]  execute_lane;
+  logic        execute_forward;
+  logic [31:0] execute_write_mask;
+  logic        execute_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      execute_valid <= 1'b0;
+    else
+      execute_valid <= decide_execute;
+  end
+
+  sau_clock_gate u_execute_gate (
+    .clk         (clk),
+    .enable      (decide_execute),
+    .test_enable (scan_en),
+    .gated_clk   (execute_clk)
+  );
+
+  always_ff @(posedge execute_clk) begin
+    execute_kind <= decide_kind;
+    execute_op <= decide_op;
+    execute_index <= decide_addr[11:5];
+    execute_word <= decide_addr[2:0];
+    execute_line <= {decide_addr[29:12], decide_addr[4:3]};
+    execute_old <= decide_old;
+    execute_operand <= decide_operand;
+    execute_compare <= decide_compare;
+    execute_entry <= decide_entry;
+    execute_lane <= decide_lane;
+    execute_forward <= decide_forward;
+    execute_write_data <= decide_write_data;
+    execute_write_mask <= decide_write_mask;
+  end
+
+  logic        integer_done;
+  logic        float_start;
+  logic [31:0] word_mask;
+
+  assign execute_integer = execute_kind == KIND_INTEGER;
+  assign integer_done = execute_valid && execute_integer;
+  assign float_start = execute_valid && (execute_kind == KIND_FLOAT);
+  assign word_mask = 32'hF << {execute_word, 2'b00};
+
+  // The integer result of this stage is not known in time for a younger lookup
+  assign execute_forward_mask = execute_write_mask & ~(execute_integer ? word_mask : 32'd0);
+
+  //-------------------------------------------------------------------------------------------------
+  // Atomic units, with the newest result of the word as old value
+  //-------------------------------------------------------------------------------------------------
+
+  logic [31:0] result_value;
+  logic [31:0] old_value;
+  logic [31:0] integer_new;
+
+  assign old_value = execute_forward ? result_value : execute_old;
+
+  sau_bank_alu u_alu (
+    .op        (execute_op),
+    .old_value (old_value),
+    .operand   (execute_operand),
+    .compare   (execute_compare),
+    .new_value (integer_new)
+  );
+
+  logic        float_done;
+  logic [31:0] float_new;
+  logic [31:0] float_old;
+  logic [2:0]  float_entry;
+  logic [2:0]  float_lane;
+
+  sau_bank_float u_float (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .start        (float_start),
+    .op           (execute_op),
+    .old_value    (old_value),
+    .operand      (execute_operand),
+    .start_entry  (execute_entry),
+    .start_lane   (execute_lane),
+    .start_index  (execute_index),
+    .start_word   (execute_word),
+    .start_line   (execute_line),
+    .stage1_valid (float_valid[1]),
+    .stage1_index (float_index[1]),
+    .stage1_word  (float_word[1]),
+    .stage1_line  (float_line[1]),
+    .stage2_valid (float_done),
+    .stage2_index (float_index[2]),
+    .stage2_word  (float_word[2]),
+    .stage2_line  (float_line[2]),
+    .result_new   (float_new),
+    .result_old   (float_old),
+    .result_entry (float_entry),
+    .result_lane  (float_lane)
+  );
+
+  // The three float stages form the reservation of the return and write slots
+  assign float_valid[0] = float_start;
+  assign float_valid[2] = float_done;
+  assign float_index[0] = execute_index;
+  assign float_word[0] = execute_word;
+  assign float_line[0] = execute_line;
+
+  assign busy = execute_valid || float_valid[1] || float_done || write_valid;
+
+  //-------------------------------------------------------------------------------------------------
+  // Result register for the forward
+  //-------------------------------------------------------------------------------------------------
+
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = integer_done || float_done;
+
+  sau_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_value <= float_done ? float_new : integer_new;
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // Return port
+  //-------------------------------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      rt_valid <= 1'b0;
+      rt_flush <= 1'b0;
+    end else begin
+      rt_valid <= result_load;
+      rt_flush <= flush_done;
+    end
+  end
+
+  logic return_clk;
+
+  sau_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    rt_data <= float_done ? float_old : old_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_load || flush_done) begin
+      rt_entry <= flush_done ? flush_entry : float_done ? float_entry : execute_entry;
+      rt_lane <= flush_done ? 3'd0 : float_done ? float_lane : execute_lane;
+    end
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // Data macro write, one cycle after the execute stage or after the last float stage
+  //-------------------------------------------------------------------------------------------------
+
+  logic         write_next;
+  logic [255:0] next_data;
+  logic         write_clk;
+
+  assign write_next = (execute_valid && (execute_write_mask != 32'd0)) || float_done;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      if (float_done)
+        next_data[32 * w +: 32] = float_new;
+      else if (execute_integer && (execute_word == 3'(w)))
+        next_data[32 * w +: 32] = integer_new;
+      else
+        next_data[32 * w +: 32] = execute_write_data[32 * w +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+      landed_valid <= 1'b0;
+    end else begin
+      write_valid <= write_next;
+      landed_valid <= write_valid;
+    end
+  end
+
+  sau_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= float_done ? float_index[2] : execute_index;
+    write_mask <= float_done ? (32'hF << {float_word[2], 2'b00}) : execute_write_mask;
+    write_data <= next_data;
+  end
+
+  logic landed_clk;
+
+  sau_clock_gate u_landed_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (landed_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
+    landed_index <= write_index;
+    landed_mask <= write_mask;
+    landed_data <= write_data;
+  end
+
+endmodule

@@ -1,0 +1,360 @@
+// Bank hazard table and store-data buffer
+
+module sau_bank_table (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic [6:0]   read_index,
+  input  logic         read_new,
+  input  logic         read_line_write,
+  input  logic         read_atomic,
+  input  logic [3:0]   read_op,
+  input  logic [29:0]  read_addr,
+  input  logic [31:0]  read_operand,
+  input  logic [31:0]  read_compare,
+  input  logic [2:0]   read_entry,
+  input  logic [2:0]   read_lane,
+  input  logic [255:0] read_data,
+  input  logic [31:0]  read_mask,
+  output logic         index_busy,
+  input  logic         insert,
+  input  logic         insert_need_fill,
+  input  logic         rearm,
+  input  logic         retire,
+  input  logic [3:0]   decision_id,
+  output logic [15:0]  waiting,
+  input  logic         response_valid,
+  input  logic         response_live,
+  input  logic [3:0]   response_id,
+  output logic         response_drop,
+  output logic         pick_valid,
+  output logic         pick_fill,
+  output logic [3:0]   pick_id,
+  output logic [3:0]   pick_op,
+  output logic [29:0]  pick_addr,
+  output logic [31:0]  pick_operand,
+  output logic [31:0]  pick_compare,
+  output logic [2:0]   pick_entry,
+  output logic [2:0]   pick_lane,
+  output logic [255:0] pick_data,
+  output logic [31:0]  pick_mask,
+  input  logic         pick_issue,
+  output logic         fill_valid,
+  output logic [3:0]   fill_id,
+  output logic [26:0]  fill_line,
+  input  logic         fill_ack,
+  output logic [4:0]   free_count,
+  output logic [1:0]   store_free_count,
+  output logic         empty
+);
+
+  localparam int ENTRIES = 16;
+
+  // Entry state
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] has_pred;
+  logic [ENTRIES-1:0] tail;
+  logic [ENTRIES-1:0] need_fill;
+  logic [ENTRIES-1:0] wait_fill;
+  logic [ENTRIES-1:0] in_flight;
+  logic [3:0]         pred [ENTRIES];
+
+  // Entry payload
+  logic [3:0]         entry_op [ENTRIES];
+  logic [29:0]        entry_addr [ENTRIES];
+  logic [31:0]        entry_operand [ENTRIES];
+  logic [31:0]        entry_compare [ENTRIES];
+  logic [2:0]         entry_entry [ENTRIES];
+  logic [2:0]         entry_lane [ENTRIES];
+  logic               entry_store [ENTRIES];
+
+  // Store-data buffer
+  logic [1:0]         store_valid;
+  logic [255:0]       store_data [2];
+  logic [31:0]        store_mask [2];
+
+  //-------------------------------------------------------------------------------------------------
+  // Index match and chain tail
+  //-------------------------------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] match;
+  logic [3:0]         tail_id;
+
+  always_comb begin
+    tail_id = 4'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      match[k] = valid[k] && (entry_addr[k][11:5] == read_index);
+      if (match[k] && tail[k])
+        tail_id = 4'(k);
+    end
+  end
+
+  assign index_busy = match != '0;
+
+  //-------------------------------------------------------------------------------------------------
+  // Free entry and free store slot
+  //-------------------------------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] free_onehot;
+  logic [3:0]         free_id;
+  logic               store_id;
+  logic [1:0]         store_onehot;
+
+  always_comb begin
+    free_onehot = '0;
+    free_id = 4'd0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      if (!valid[k]) begin
+        free_onehot = '0;
+        free_onehot[k] = 1'b1;
+        free_id = 4'(k);
+      end
+    end
+  end
+
+  assign store_id = store_valid[0];
+  assign store_onehot = store_valid[0] ? 2'b10 : 2'b01;
+
+  always_comb begin
+    free_count = 5'd0;
+    for (int k = 0; k < ENTRIES; k++)
+      free_count = free_count + {4'd0, !valid[k]};
+  end
+
+  assign store_free_count = {1'b0, !store_valid[0]} + {1'b0, !store_valid[1]};
+  assign empty = valid == '0;
+
+  //-------------------------------------------------------------------------------------------------
+  // Replay pick: a returned fill first, then the lowest entry ready to replay
+  //-------------------------------------------------------------------------------------------------
+
+  logic               fill_ready;
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] replay_onehot;
+  logic [3:0]         replay_id;
+  logic [ENTRIES-1:0] pick_onehot;
+
+  assign waiting = valid & wait_fill;
+  assign fill_ready = response_valid && response_live;
+  assign response_drop = response_valid && !response_live;
+  assign ready = valid & ~has_pred & ~need_fill & ~wait_fill & ~in_flight;
+
+  always_comb begin
+    replay_onehot = '0;
+    replay_id = 4'd0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      if (ready[k]) begin
+        replay_onehot = '0;
+        replay_onehot[k] = 1'b1;
+        replay_id = 4'(k);
+      end
+    end
+  end
+
+  assign pick_valid = fill_ready || (ready != '0);
+  assign pick_fill = fill_ready;
+  assign pick_id = fill_ready ? response_id : replay_id;
+
+  always_comb begin
+    pick_onehot = replay_onehot;
+    if (fill_ready) begin
+      pick_onehot = '0;
+      pick_onehot[response_id] = 1'b1;
+    end
+  end
+
+  // Read out the picked entry
+  logic pick_store;
+
+  always_comb begin
+    pick_op = 4'd0;
+    pick_addr = 30'd0;
+    pick_operand = 32'd0;
+    pick_compare = 32'd0;
+    pick_entry = 3'd0;
+    pick_lane = 3'd0;
+    pick_store = 1'b0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (pick_onehot[k]) begin
+        pick_op = pick_op | entry_op[k];
+        pick_addr = pick_addr | entry_addr[k];
+        pick_operand = pick_operand | entry_operand[k];
+        pick_compare = pick_compare | entry_compare[k];
+        pick_entry = pick_entry | entry_entry[k];
+        pick_lane = pick_lane | entry_lane[k];
+        pick_store = pick_store | entry_store[k];
+      end
+    end
+  end
+
+  assign pick_data = store_data[pick_store];
+  assign pick_mask = store_mask[pick_store];
+
+  //-------------------------------------------------------------------------------------------------
+  // Fill requests: the lowest entry that still has to send one
+  //-------------------------------------------------------------------------------------------------
+
+  always_comb begin
+    fill_id = 4'd0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      if (need_fill[k])
+        fill_id = 4'(k);
+    end
+  end
+
+  assign fill_valid = need_fill != '0;
+  assign fill_line = entry_addr[fill_id][29:3];
+
+  //-------------------------------------------------------------------------------------------------
+  // Entry state updates
+  //-------------------------------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid <= '0;
+      has_pred <= '0;
+      tail <= '0;
+      need_fill <= '0;
+      wait_fill <= '0;
+      in_flight <= '0;
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+
+        // Insert behind the tail of the index
+        if (insert && (free_id == 4'(k))) begin
+          valid[k] <= 1'b1;
+          has_pred[k] <= index_busy;
+          tail[k] <= 1'b1;
+          need_fill[k] <= insert_need_fill;
+          wait_fill[k] <= 1'b0;
+          in_flight[k] <= 1'b0;
+        end else begin
+          if (insert && index_busy && (tail_id == 4'(k)))
+            tail[k] <= 1'b0;
+
+          // Retire the replay, and release the entry behind it
+          if (retire && (decision_id == 4'(k))) begin
+            valid[k] <= 1'b0;
+            tail[k] <= 1'b0;
+            in_flight[k] <= 1'b0;
+          end
+          if (retire && has_pred[k] && (pred[k] == decision_id))
+            has_pred[k] <= 1'b0;
+
+          // Send the replay back for a fill
+          if (rearm && (decision_id == 4'(k))) begin
+            need_fill[k] <= 1'b1;
+            in_flight[k] <= 1'b0;
+          end
+
+          if (fill_ack && (fill_id == 4'(k))) begin
+            need_fill[k] <= 1'b0;
+            wait_fill[k] <= 1'b1;
+          end
+
+          if (pick_issue && pick_onehot[k]) begin
+            in_flight[k] <= 1'b1;
+            wait_fill[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Chain pointers need no reset, since has_pred qualifies them
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (insert && (free_id == 4'(k)))
+        pred[k] <= tail_id;
+    end
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // Entry payload, loaded into the free entry while the read stage holds a new operation that may wait
+  //-------------------------------------------------------------------------------------------------
+
+  logic may_wait;
+
+  assign may_wait = read_new && (index_busy || read_atomic);
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic        entry_clk;
+    logic [3:0]  op;
+    logic [29:0] addr;
+    logic [31:0] operand;
+    logic [31:0] compare;
+    logic [2:0]  entry;
+    logic [2:0]  lane;
+    logic        store;
+
+    sau_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (may_wait && free_onehot[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      op <= read_op;
+      addr <= read_addr;
+      operand <= read_operand;
+      compare <= read_compare;
+      entry <= read_entry;
+      lane <= read_lane;
+      store <= store_id;
+    end
+
+    assign entry_op[k] = op;
+    assign entry_addr[k] = addr;
+    assign entry_operand[k] = operand;
+    assign entry_compare[k] = compare;
+    assign entry_entry[k] = entry;
+    assign entry_lane[k] = lane;
+    assign entry_store[k] = store;
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // Store-data buffer: a slot is taken by a waiting line write and freed when it replays
+  //-------------------------------------------------------------------------------------------------
+
+  logic store_take;
+  logic store_release;
+
+  assign store_take = insert && read_line_write;
+  assign store_release = pick_issue && !pick_fill && (pick_op == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      store_valid <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (store_take && store_onehot[s])
+          store_valid[s] <= 1'b1;
+        else if (store_release && (pick_store == s[0]))
+          store_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_store
+    logic         store_clk;
+    logic [255:0] data;
+    logic [31:0]  mask;
+
+    sau_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (read_new && read_line_write && index_busy && store_onehot[s]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      data <= read_data;
+      mask <= read_mask;
+    end
+
+    assign store_data[s] = data;
+    assign store_mask[s] = mask;
+  end
+
+endmodule
