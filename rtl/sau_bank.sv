@@ -215,7 +215,6 @@ module sau_bank (
   logic [31:0]  write_mask;
   logic [255:0] write_data;
   logic         landed_valid;
-  logic [6:0]   landed_index;
   logic [31:0]  landed_mask;
   logic [255:0] landed_data;
   logic [2:0]   float_valid;
@@ -295,7 +294,6 @@ module sau_bank (
     .write_mask           (write_mask),
     .write_data           (write_data),
     .landed_valid         (landed_valid),
-    .landed_index         (landed_index),
     .landed_mask          (landed_mask),
     .landed_data          (landed_data),
     .float_valid          (float_valid),
@@ -364,7 +362,6 @@ module sau_bank (
     .write_mask           (write_mask),
     .write_data           (write_data),
     .landed_valid         (landed_valid),
-    .landed_index         (landed_index),
     .landed_mask          (landed_mask),
     .landed_data          (landed_data),
     .rt_valid             (rt_valid),

@@ -44,7 +44,6 @@ module sau_bank_execute (
   output logic [31:0]  write_mask,
   output logic [255:0] write_data,
   output logic         landed_valid,
-  output logic [6:0]   landed_index,
   output logic [31:0]  landed_mask,
   output logic [255:0] landed_data,
 
@@ -284,7 +283,6 @@ module sau_bank_execute (
   );
 
   always_ff @(posedge landed_clk) begin
-    landed_index <= write_index;
     landed_mask <= write_mask;
     landed_data <= write_data;
   end

@@ -117,72 +117,68 @@ module sau_bank_link (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Response buffer: two entries in order of arrival
+  // Response buffer: a head register that the lookup reads directly, and one entry behind it
   //-------------------------------------------------------------------------------------------------
 
-  logic [1:0]   held;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [3:0]   held_id [2];
-  logic [255:0] held_data [2];
-  logic         held_live [2];
+  logic         tail_valid;
+  logic         tail_live;
+  logic [3:0]   tail_id;
+  logic [255:0] tail_data;
   logic         arrive;
+  logic         head_frees;
 
   assign arrive = l2_rsp_valid && l2_rsp_ready;
+  assign head_frees = !response_valid || response_pop;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      held <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      response_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (arrive && (write_pointer == k[0]))
-          held[k] <= 1'b1;
-        else if (response_pop && (read_pointer == k[0]))
-          held[k] <= 1'b0;
-      end
-      write_pointer <= write_pointer ^ arrive;
-      read_pointer <= read_pointer ^ response_pop;
+      response_valid <= !head_frees || tail_valid || arrive;
+      tail_valid <= head_frees ? (tail_valid && arrive) : (tail_valid || arrive);
     end
   end
 
-  // Load the free entry whenever a response may arrive. Whether the entry named by rsp_id waits for a fill is
-  // judged at arrival, so that a stale response queued behind a real one stays stale if that entry sends a
-  // fill request in the meantime.
-  for (genvar k = 0; k < 2; k++) begin : g_held
-    logic         held_clk;
-    logic [3:0]   id;
-    logic [255:0] data;
-    logic         live;
+  // Whether the entry named by rsp_id waits for a fill is judged at arrival, so that a stale response queued
+  // behind a real one stays stale if that entry sends its fill request in the meantime
+  logic head_clk;
+  logic tail_clk;
+  logic arrival_live;
 
-    sau_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (l2_rsp_ready && (write_pointer == k[0])),
-      .test_enable (scan_en),
-      .gated_clk   (held_clk)
-    );
+  assign arrival_live = waiting[l2_rsp_id];
 
-    always_ff @(posedge held_clk) begin
-      id <= l2_rsp_id;
-      data <= l2_rsp_data;
-      live <= waiting[l2_rsp_id];
-    end
+  sau_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_frees && (tail_valid || l2_rsp_ready)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    assign held_id[k] = id;
-    assign held_data[k] = data;
-    assign held_live[k] = live;
+  // The entry behind the head is free whenever ready is high, so it loads without looking at the pop
+  sau_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (l2_rsp_ready && response_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    response_live <= tail_valid ? tail_live : arrival_live;
+    response_id <= tail_valid ? tail_id : l2_rsp_id;
+    response_data <= tail_valid ? tail_data : l2_rsp_data;
   end
 
-  assign response_valid = held[read_pointer];
-  assign response_live = held_live[read_pointer];
-  assign response_id = held_id[read_pointer];
-  assign response_data = held_data[read_pointer];
+  always_ff @(posedge tail_clk) begin
+    tail_live <= arrival_live;
+    tail_id <= l2_rsp_id;
+    tail_data <= l2_rsp_data;
+  end
 
   // Keep room for a response that arrives while ready is still high
   logic [1:0] occupancy;
 
-  assign occupancy = {1'b0, held[0]} + {1'b0, held[1]} + {1'b0, l2_rsp_ready} - {1'b0, response_pop};
+  assign occupancy = {1'b0, response_valid} + {1'b0, tail_valid} + {1'b0, l2_rsp_ready} - {1'b0, response_pop};
 
   always_ff @(posedge clk) begin
     if (!port_reset_n)

@@ -66,7 +66,6 @@ module sau_bank_lookup (
   input  logic [31:0]  write_mask,
   input  logic [255:0] write_data,
   input  logic         landed_valid,
-  input  logic [6:0]   landed_index,
   input  logic [31:0]  landed_mask,
   input  logic [255:0] landed_data,
   input  logic [2:0]   float_valid,
@@ -169,6 +168,24 @@ module sau_bank_lookup (
     read_lane <= pick_valid ? pick_lane : input_lane;
   end
 
+  // Compare the index about to be read with the index of every forward source as it will be in the next
+  // cycle, so that each forward select there is the AND of two flip-flops
+  logic same_read;
+  logic same_tag_write;
+  logic same_execute;
+  logic same_float1;
+  logic same_write_source;
+  logic same_write;
+
+  always_ff @(posedge clk) begin
+    same_read <= read_address == read_index;
+    same_tag_write <= read_address == tag_write_index;
+    same_execute <= read_address == execute_index;
+    same_float1 <= read_address == float_index[1];
+    same_write_source <= read_address == (float_valid[2] ? float_index[2] : execute_index);
+    same_write <= read_address == write_index;
+  end
+
   //-------------------------------------------------------------------------------------------------
   // Operation in the read stage
   //-------------------------------------------------------------------------------------------------
@@ -208,7 +225,6 @@ module sau_bank_lookup (
   //-------------------------------------------------------------------------------------------------
 
   logic         tag_landed_valid;
-  logic [6:0]   tag_landed_index;
   logic [63:0]  tag_landed_word;
   // Bits 63:54 of the tag word are written as zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -221,9 +237,9 @@ module sau_bank_lookup (
   logic [1:0]   state_low;
 
   always_comb begin
-    if (tag_write_valid && (tag_write_index == read_index))
+    if (tag_write_valid && same_read)
       state = tag_write_word;
-    else if (tag_landed_valid && (tag_landed_index == read_index))
+    else if (tag_landed_valid && same_tag_write)
       state = tag_landed_word;
     else
       state = tag_read_data;
@@ -245,9 +261,9 @@ module sau_bank_lookup (
   logic [255:0] view;
   logic [255:0] merged;
 
-  assign execute_hit = execute_valid && (execute_index == read_index);
-  assign write_hit = write_valid && (write_index == read_index);
-  assign landed_hit = landed_valid && (landed_index == read_index);
+  assign execute_hit = execute_valid && same_read;
+  assign write_hit = write_valid && same_write_source;
+  assign landed_hit = landed_valid && same_write;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
@@ -303,19 +319,19 @@ module sau_bank_lookup (
   logic         stall;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      float_here[k] = float_valid[k] && (float_index[k] == read_index);
+    float_here[0] = float_valid[0] && same_read;
+    float_here[1] = float_valid[1] && same_execute;
+    float_here[2] = float_valid[2] && same_float1;
+    for (int k = 0; k < 3; k++)
       float_line_here[k] = float_line[k] == read_line;
-    end
     for (int k = 0; k < 2; k++)
       float_word_here[k] = float_word[k] == read_word;
   end
 
-  // An atomic waits for a float result on its word, or on a line that it may evict
+  // An atomic waits for a float result on its word, or on a line that it may evict. The walk runs with an
+  // empty pipeline, so it never meets a float.
   always_comb begin
-    if (from_walk)
-      float_wait = 1'b0;
-    else if (read_line_write || from_fill)
+    if (read_line_write || from_fill)
       float_wait = float_here != 3'd0;
     else
       float_wait = (float_here[0] && (float_word_here[0] || !float_line_here[0]))
@@ -324,14 +340,15 @@ module sau_bank_lookup (
   end
 
   // A float in its first stage owns the return and write slots two edges ahead
-  assign reserve_wait = float_valid[1] && !from_walk && !(floating && !from_fill);
+  assign reserve_wait = float_valid[1] && !(floating && !from_fill);
+
+  // An eviction needs the result of an integer atomic on the victim, one cycle after the execute stage
+  assign integer_wait = execute_valid && execute_integer && same_read && (execute_line != read_line);
 
   assign may_evict = from_walk || read_line_write || (read_atomic && !from_fill);
-  assign integer_wait = execute_valid && execute_integer && (execute_index == read_index)
-                        && (execute_line != read_line) && may_evict && !from_walk;
   assign queue_wait = queue_full && may_evict;
 
-  assign stall = !blocked && (float_wait || reserve_wait || integer_wait || queue_wait);
+  assign stall = float_wait || reserve_wait || integer_wait || queue_wait;
   assign read_go = read_valid && !stall;
 
   //-------------------------------------------------------------------------------------------------
@@ -342,9 +359,8 @@ module sau_bank_lookup (
   assign decide_execute = read_go && executes;
   assign decide_kind = read_line_write ? KIND_LINE : floating ? KIND_FLOAT : KIND_INTEGER;
   assign decide_old = merged[32 * read_word +: 32];
-  assign decide_forward = (execute_valid && execute_integer && (execute_index == read_index)
-                           && (execute_word == read_word))
-                          || (float_valid[2] && (float_index[2] == read_index) && (float_word[2] == read_word));
+  assign decide_forward = (execute_valid && execute_integer && same_read && (execute_word == read_word))
+                          || (float_valid[2] && same_float1 && (float_word[2] == read_word));
 
   always_comb begin
     if (read_line_write)
@@ -424,7 +440,6 @@ module sau_bank_lookup (
   end
 
   always_ff @(posedge tag_landed_clk) begin
-    tag_landed_index <= tag_write_index;
     tag_landed_word <= tag_write_word;
   end
 

@@ -52,21 +52,21 @@ module sau_bank_table (
 
   // Entry state
   logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0] has_pred;
+  logic [ENTRIES-1:0] behind;
   logic [ENTRIES-1:0] tail;
   logic [ENTRIES-1:0] need_fill;
   logic [ENTRIES-1:0] wait_fill;
   logic [ENTRIES-1:0] in_flight;
-  logic [3:0]         pred [ENTRIES];
+  logic [3:0]         ahead [ENTRIES];
 
   // Entry payload
-  logic [3:0]         entry_op [ENTRIES];
-  logic [29:0]        entry_addr [ENTRIES];
-  logic [31:0]        entry_operand [ENTRIES];
-  logic [31:0]        entry_compare [ENTRIES];
-  logic [2:0]         entry_entry [ENTRIES];
-  logic [2:0]         entry_lane [ENTRIES];
-  logic               entry_store [ENTRIES];
+  logic [3:0]         hazard_op [ENTRIES];
+  logic [29:0]        hazard_addr [ENTRIES];
+  logic [31:0]        hazard_operand [ENTRIES];
+  logic [31:0]        hazard_compare [ENTRIES];
+  logic [2:0]         hazard_entry [ENTRIES];
+  logic [2:0]         hazard_lane [ENTRIES];
+  logic               hazard_store [ENTRIES];
 
   // Store-data buffer
   logic [1:0]         store_valid;
@@ -83,7 +83,7 @@ module sau_bank_table (
   always_comb begin
     tail_id = 4'd0;
     for (int k = 0; k < ENTRIES; k++) begin
-      match[k] = valid[k] && (entry_addr[k][11:5] == read_index);
+      match[k] = valid[k] && (hazard_addr[k][11:5] == read_index);
       if (match[k] && tail[k])
         tail_id = 4'(k);
     end
@@ -137,7 +137,7 @@ module sau_bank_table (
   assign waiting = valid & wait_fill;
   assign fill_ready = response_valid && response_live;
   assign response_drop = response_valid && !response_live;
-  assign ready = valid & ~has_pred & ~need_fill & ~wait_fill & ~in_flight;
+  assign ready = valid & ~behind & ~need_fill & ~wait_fill & ~in_flight;
 
   always_comb begin
     replay_onehot = '0;
@@ -176,13 +176,13 @@ module sau_bank_table (
     pick_store = 1'b0;
     for (int k = 0; k < ENTRIES; k++) begin
       if (pick_onehot[k]) begin
-        pick_op = pick_op | entry_op[k];
-        pick_addr = pick_addr | entry_addr[k];
-        pick_operand = pick_operand | entry_operand[k];
-        pick_compare = pick_compare | entry_compare[k];
-        pick_entry = pick_entry | entry_entry[k];
-        pick_lane = pick_lane | entry_lane[k];
-        pick_store = pick_store | entry_store[k];
+        pick_op = pick_op | hazard_op[k];
+        pick_addr = pick_addr | hazard_addr[k];
+        pick_operand = pick_operand | hazard_operand[k];
+        pick_compare = pick_compare | hazard_compare[k];
+        pick_entry = pick_entry | hazard_entry[k];
+        pick_lane = pick_lane | hazard_lane[k];
+        pick_store = pick_store | hazard_store[k];
       end
     end
   end
@@ -203,7 +203,7 @@ module sau_bank_table (
   end
 
   assign fill_valid = need_fill != '0;
-  assign fill_line = entry_addr[fill_id][29:3];
+  assign fill_line = hazard_addr[fill_id][29:3];
 
   //-------------------------------------------------------------------------------------------------
   // Entry state updates
@@ -212,7 +212,7 @@ module sau_bank_table (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
-      has_pred <= '0;
+      behind <= '0;
       tail <= '0;
       need_fill <= '0;
       wait_fill <= '0;
@@ -223,7 +223,7 @@ module sau_bank_table (
         // Insert behind the tail of the index
         if (insert && (free_id == 4'(k))) begin
           valid[k] <= 1'b1;
-          has_pred[k] <= index_busy;
+          behind[k] <= index_busy;
           tail[k] <= 1'b1;
           need_fill[k] <= insert_need_fill;
           wait_fill[k] <= 1'b0;
@@ -238,8 +238,8 @@ module sau_bank_table (
             tail[k] <= 1'b0;
             in_flight[k] <= 1'b0;
           end
-          if (retire && has_pred[k] && (pred[k] == decision_id))
-            has_pred[k] <= 1'b0;
+          if (retire && behind[k] && (ahead[k] == decision_id))
+            behind[k] <= 1'b0;
 
           // Send the replay back for a fill
           if (rearm && (decision_id == 4'(k))) begin
@@ -261,11 +261,11 @@ module sau_bank_table (
     end
   end
 
-  // Chain pointers need no reset, since has_pred qualifies them
+  // The entry ahead needs no reset, since behind qualifies it
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
       if (insert && (free_id == 4'(k)))
-        pred[k] <= tail_id;
+        ahead[k] <= tail_id;
     end
   end
 
@@ -304,13 +304,13 @@ module sau_bank_table (
       store <= store_id;
     end
 
-    assign entry_op[k] = op;
-    assign entry_addr[k] = addr;
-    assign entry_operand[k] = operand;
-    assign entry_compare[k] = compare;
-    assign entry_entry[k] = entry;
-    assign entry_lane[k] = lane;
-    assign entry_store[k] = store;
+    assign hazard_op[k] = op;
+    assign hazard_addr[k] = addr;
+    assign hazard_operand[k] = operand;
+    assign hazard_compare[k] = compare;
+    assign hazard_entry[k] = entry;
+    assign hazard_lane[k] = lane;
+    assign hazard_store[k] = store;
   end
 
   //-------------------------------------------------------------------------------------------------

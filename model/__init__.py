@@ -1,0 +1,1 @@
+# Gouveia-SAU reference model
