@@ -80,6 +80,10 @@ check_model bank_pipeline
 
 for model in l2_link bank_pipeline; do
   flags=$(sed -n '/^const/,/^$/p' "$models/$model.m" | sed -n 's/^  \([A-Z_0-9]*\): true;/\1/p')
+  if [ -z "$flags" ]; then
+    echo "FAIL: $model lists no design choice to turn off"
+    failed=$((failed + 1))
+  fi
   for flag in $flags; do
     echo "model $model without $flag: checking"
     check_variant $model $flag

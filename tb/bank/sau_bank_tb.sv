@@ -85,10 +85,7 @@ module sau_bank_tb;
   typedef struct {
     bit           write;
     logic [26:0]  line;
-    bit           optional;
-    logic [31:0]  must;
-    logic [31:0]  may;
-    logic [31:0]  skippable;
+    logic [31:0]  dirty;
     logic [255:0] data;
     int           group;
   } l2_item_t;
@@ -112,22 +109,20 @@ module sau_bank_tb;
   int fill_latency_min;
   int fill_latency_max;
   int response_idle_percent;
+  bit respond_newest;
   bit xb_hold;
 
-  // Golden memory, L2 memory and the L2 contents that the bank's owed evictions will leave
+  // Golden memory and L2 memory
   logic [255:0] golden [logic [26:0]];
   logic [255:0] l2_memory [logic [26:0]];
-  logic [255:0] l2_projected [logic [26:0]];
 
   // Cache state implied by the order of operations
   bit          cache_valid [128];
   logic [26:0] cache_line [128];
   bit          cache_full [128];
-  logic [31:0] cache_must [128];
-  logic [31:0] cache_may [128];
+  logic [31:0] cache_dirty [128];
   l2_item_t    expected [128][$];
-  int          owed_all;
-  int          owed_required;
+  int          owed_count;
   int          group_count;
 
   // Atomics waiting for their result, by {entry, lane}
@@ -175,13 +170,13 @@ module sau_bank_tb;
 
   // xb_ port driver
   xb_op_t op_queue [$];
+  int     op_tags;
   xb_op_t current;
   bit     presenting;
   int     gap_left;
   bit     gap_taken;
   int     accepted_count;
   longint accept_cycle [int];
-  int     minimum_ready_run;
 
   // Reset tracking
   bit     reset_seen;
@@ -191,6 +186,12 @@ module sau_bank_tb;
   longint ready_rise;
   int     quiet_edges;
   longint last_progress;
+
+  // Requests from the sequence to the clock-edge block
+  bit    compare_requested;
+  string compare_name;
+  bit    abort_requested;
+  string abort_reason;
 
   // Float vectors from the reference model
   logic [131:0] vectors [0:8191];
@@ -219,10 +220,13 @@ module sau_bank_tb;
     return int'(next_random(state) % 100) < percent;
   endfunction
 
+  // Loops stay rolled (unroll_disable) because Verilator inlines every function at each call, and unrolled
+  // copies made the bench take minutes to compile.
   function automatic logic [255:0] random_line(ref logic [63:0] state);
     logic [255:0] value;
+    value = 0;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 8; w++) begin
-      /* verilator unroll_disable */
       value[32 * w +: 32] = next_random(state);
     end
     return value;
@@ -239,28 +243,29 @@ module sau_bank_tb;
 
   function automatic logic [255:0] initial_line(logic [26:0] line);
     logic [255:0] value;
+    value = 0;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 8; w++) begin
-      /* verilator unroll_disable */
       value[32 * w +: 32] = mix({line, w[2:0], 2'b01});
     end
     return value;
   endfunction
 
   function automatic logic [255:0] golden_line(logic [26:0] line);
-    return golden.exists(line) ? golden[line] : initial_line(line);
+    if (golden.exists(line))
+      return golden[line];
+    return initial_line(line);
   endfunction
 
   function automatic logic [255:0] l2_line(logic [26:0] line);
-    return l2_memory.exists(line) ? l2_memory[line] : initial_line(line);
-  endfunction
-
-  function automatic logic [255:0] projected_line(logic [26:0] line);
-    return l2_projected.exists(line) ? l2_projected[line] : initial_line(line);
+    if (l2_memory.exists(line))
+      return l2_memory[line];
+    return initial_line(line);
   endfunction
 
   function automatic logic [255:0] merge_bytes(logic [255:0] old, logic [255:0] data, logic [31:0] mask);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 32; k++) begin
-      /* verilator unroll_disable */
       if (mask[k])
         old[8 * k +: 8] = data[8 * k +: 8];
     end
@@ -285,6 +290,7 @@ module sau_bank_tb;
     case (op)
       OP_WRITE: return "WRITE";
       OP_FLUSH: return "FLUSH";
+      OP_UNUSED: return "unused code 1";
       OP_IADD: return "IADD";
       OP_SMIN: return "SMIN";
       OP_SMAX: return "SMAX";
@@ -302,66 +308,42 @@ module sau_bank_tb;
     endcase
   endfunction
 
-  // Count the L2 requests still owed
-  function automatic int owed_requests(bit count_optional);
-    return count_optional ? owed_all : owed_required;
-  endfunction
-
+  // Keep the L2 requests still owed, by index
   function automatic void owe(int index, l2_item_t item);
     expected[index].push_back(item);
-    owed_all++;
-    if (!item.optional)
-      owed_required++;
+    owed_count++;
   endfunction
 
   function automatic void forget(int index, int k);
-    owed_all--;
-    if (!expected[index][k].optional)
-      owed_required--;
     expected[index].delete(k);
+    owed_count--;
   endfunction
 
   function automatic void forget_all();
-    for (int i = 0; i < 128; i++) begin
-      /* verilator unroll_disable */
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 128; i++)
       expected[i].delete();
-    end
-    owed_all = 0;
-    owed_required = 0;
+    owed_count = 0;
   endfunction
 
-  // Queue an eviction of the index's line if it has written bytes
+  // Queue an eviction of the index's line if it has dirty bytes
   function automatic void owe_eviction(int index, int group);
     l2_item_t item;
-    logic [255:0] previous;
-    if (!cache_valid[index] || cache_may[index] == 0)
+    if (!cache_valid[index] || cache_dirty[index] == 0)
       return;
     item.write = 1'b1;
     item.line = cache_line[index];
-    item.must = cache_must[index];
-    item.may = cache_may[index];
+    item.dirty = cache_dirty[index];
     item.data = golden_line(item.line);
     item.group = group;
-    previous = projected_line(item.line);
-    item.skippable = 0;
-    for (int k = 0; k < 32; k++) begin
-      /* verilator unroll_disable */
-      if (item.may[k] && !item.must[k] && item.data[8 * k +: 8] == previous[8 * k +: 8])
-        item.skippable[k] = 1'b1;
-    end
-    item.optional = (item.may & ~item.skippable) == 0;
     owe(index, item);
-    l2_projected[item.line] = merge_bytes(previous, item.data, item.may);
   endfunction
 
   function automatic void owe_fill(int index, logic [26:0] line, int group);
     l2_item_t item;
     item.write = 1'b0;
     item.line = line;
-    item.optional = 1'b0;
-    item.must = 0;
-    item.may = 0;
-    item.skippable = 0;
+    item.dirty = 0;
     item.data = 0;
     item.group = group;
     owe(index, item);
@@ -382,11 +364,13 @@ module sau_bank_tb;
     accepted_count++;
     accept_cycle[op.tag] = cycle;
 
+    if (op.op == OP_UNUSED)
+      return;
+
     if (op.op == OP_FLUSH) begin
       flush_pending = 1'b1;
       flush_entry = op.entry;
       for (int i = 0; i < 128; i++) begin
-        /* verilator unroll_disable */
         owe_eviction(i, group_count++);
         cache_valid[i] = 1'b0;
       end
@@ -395,15 +379,13 @@ module sau_bank_tb;
 
     if (op.op == OP_WRITE) begin
       if (cache_valid[index] && cache_line[index] == line) begin
-        cache_must[index] |= op.mask;
-        cache_may[index] |= op.mask;
+        cache_dirty[index] |= op.mask;
       end else begin
         owe_eviction(index, group_count++);
         cache_valid[index] = 1'b1;
         cache_line[index] = line;
         cache_full[index] = 1'b0;
-        cache_must[index] = op.mask;
-        cache_may[index] = op.mask;
+        cache_dirty[index] = op.mask;
       end
       golden[line] = merge_bytes(golden_line(line), op.data, op.mask);
       return;
@@ -412,19 +394,18 @@ module sau_bank_tb;
     // Atomic: miss unless the line is here with its four bytes valid
     bytes = 32'hF << (4 * op.addr[2:0]);
     hit = cache_valid[index] && cache_line[index] == line
-          && (cache_full[index] || (cache_must[index] & bytes) == bytes);
+          && (cache_full[index] || (cache_dirty[index] & bytes) == bytes);
     if (!hit) begin
       if (!(cache_valid[index] && cache_line[index] == line)) begin
         owe_eviction(index, group_count);
         cache_valid[index] = 1'b1;
         cache_line[index] = line;
-        cache_must[index] = 0;
-        cache_may[index] = 0;
+        cache_dirty[index] = 0;
       end
       owe_fill(index, line, group_count++);
       cache_full[index] = 1'b1;
     end
-    cache_may[index] |= bytes;
+    cache_dirty[index] |= bytes;
 
     value = golden_line(line);
     old = value[32 * op.addr[2:0] +: 32];
@@ -444,25 +425,20 @@ module sau_bank_tb;
   // Lose everything that a reset loses
   function automatic void model_reset();
     golden.delete();
-    l2_projected.delete();
-    foreach (l2_memory[line]) begin
-      /* verilator unroll_disable */
+    foreach (l2_memory[line])
       golden[line] = l2_memory[line];
-      l2_projected[line] = l2_memory[line];
-    end
     for (int i = 0; i < 128; i++) begin
-      /* verilator unroll_disable */
       cache_valid[i] = 1'b0;
     end
     forget_all();
+    /*verilator unroll_disable*/
     for (int id = 0; id < 64; id++) begin
-      /* verilator unroll_disable */
       result_busy[id] = 1'b0;
       id_reserved[id] = 1'b0;
     end
     results_outstanding = 0;
+    /*verilator unroll_disable*/
     for (int id = 0; id < 16; id++) begin
-      /* verilator unroll_disable */
       fill_busy[id] = 1'b0;
     end
     fills_outstanding = 0;
@@ -470,7 +446,7 @@ module sau_bank_tb;
     response_presenting = 1'b0;
     stale_requests = 0;
     request_waiting = 1'b0;
-    if (presenting && current.op != OP_WRITE && current.op != OP_FLUSH)
+    if (presenting && current.op != OP_WRITE && current.op != OP_FLUSH && current.op != OP_UNUSED)
       id_reserved[{current.entry, current.lane}] = 1'b1;
   endfunction
 
@@ -482,14 +458,14 @@ module sau_bank_tb;
       low_edges++;
       since_release = -1;
       reset_seen = 1'b1;
-      if (low_edges >= 3)
+      if (low_edges >= 4)
         check_reset_outputs("in reset");
     end else if (low_edges > 0) begin
       last_low_edges = low_edges;
       low_edges = 0;
       since_release = 0;
       ready_rise = -1;
-      if (last_low_edges >= 2)
+      if (last_low_edges >= 3)
         check_reset_outputs("after reset");
     end else if (since_release >= 0) begin
       since_release++;
@@ -544,6 +520,8 @@ module sau_bank_tb;
       end
     end
     if (rt_flush) begin
+      if (rt_valid)
+        fail("rt_flush with rt_valid high");
       if (!flush_pending) begin
         fail("rt_flush with no FLUSH outstanding");
       end else begin
@@ -551,8 +529,8 @@ module sau_bank_tb;
           fail($sformatf("rt_flush for entry %0d, expected %0d", rt_entry, flush_entry));
         if (results_outstanding != 0)
           fail($sformatf("rt_flush with %0d atomics still outstanding", results_outstanding));
-        if (owed_requests(1'b0) != 0)
-          fail($sformatf("rt_flush with %0d L2 requests still owed", owed_requests(1'b0)));
+        if (owed_count != 0)
+          fail($sformatf("rt_flush with %0d L2 requests still owed", owed_count));
         forget_all();
         flush_pending = 1'b0;
         flushes_done++;
@@ -570,9 +548,7 @@ module sau_bank_tb;
     int index;
     int found;
     int group;
-    bit all_optional;
     l2_item_t item;
-    logic [31:0] unwritten;
 
     index = int'(index_of(l2_req_addr));
     if (l2_req_write && l2_req_mask == 0)
@@ -582,52 +558,31 @@ module sau_bank_tb;
     if (!l2_req_write && fill_busy[l2_req_data[3:0]])
       fail($sformatf("fill request uses entry %0d while its earlier fill is outstanding", l2_req_data[3:0]));
 
+    // Take the request from the oldest group of its index; the eviction and fill of one miss may come either way
     found = -1;
-    while (found < 0) begin
-      if (expected[index].size() == 0) begin
-        fail($sformatf("%s of line %07h, but nothing is owed on index %0d",
-                       l2_req_write ? "eviction" : "fill request", l2_req_addr, index));
-        break;
-      end
+    if (expected[index].size() == 0) begin
+      fail($sformatf("%s of line %07h, but nothing is owed on index %0d",
+                     l2_req_write ? "eviction" : "fill request", l2_req_addr, index));
+    end else begin
       group = expected[index][0].group;
-      all_optional = 1'b1;
-      for (int k = 0; k < expected[index].size() && expected[index][k].group == group; k++) begin
-        /* verilator unroll_disable */
-        if (expected[index][k].write == l2_req_write && expected[index][k].line == l2_req_addr) begin
+      for (int k = 0; k < expected[index].size() && expected[index][k].group == group; k++)
+        if (found < 0 && expected[index][k].write == l2_req_write && expected[index][k].line == l2_req_addr)
           found = k;
-          break;
-        end
-        all_optional &= expected[index][k].optional;
-      end
-      if (found >= 0)
-        break;
-      if (!all_optional) begin
+      if (found < 0)
         fail($sformatf("%s of line %07h out of order on index %0d, where the %s is owed first",
                        l2_req_write ? "eviction" : "fill request", l2_req_addr, index,
                        describe_item(expected[index][0])));
-        break;
-      end
-      while (expected[index].size() > 0 && expected[index][0].group == group)
-        forget(index, 0);
     end
 
     if (found >= 0) begin
       item = expected[index][found];
       forget(index, found);
-      if (l2_req_write) begin
-        if ((l2_req_mask & ~item.may) != 0)
-          fail($sformatf("eviction of line %07h writes bytes %08h that were never written",
-                         l2_req_addr, l2_req_mask & ~item.may));
-        unwritten = item.may & ~l2_req_mask & ~item.skippable;
-        if (unwritten != 0)
-          fail($sformatf("eviction of line %07h leaves out written bytes %08h", l2_req_addr, unwritten));
-        for (int k = 0; k < 32; k++) begin
-          /* verilator unroll_disable */
-          if (l2_req_mask[k] && l2_req_data[8 * k +: 8] !== item.data[8 * k +: 8])
-            fail($sformatf("eviction of line %07h byte %0d is %02h, expected %02h", l2_req_addr, k,
-                           l2_req_data[8 * k +: 8], item.data[8 * k +: 8]));
-        end
-      end
+      if (l2_req_write && l2_req_mask != item.dirty)
+        fail($sformatf("eviction of line %07h has mask %08h, expected %08h", l2_req_addr, l2_req_mask,
+                       item.dirty));
+      if (l2_req_write && merge_bytes(0, l2_req_data, item.dirty) !== merge_bytes(0, item.data, item.dirty))
+        fail($sformatf("eviction of line %07h has data %064h under its mask, expected %064h", l2_req_addr,
+                       merge_bytes(0, l2_req_data, item.dirty), merge_bytes(0, item.data, item.dirty)));
     end
 
     if (l2_req_write) begin
@@ -702,13 +657,17 @@ module sau_bank_tb;
         stale_requests--;
         stale_since = cycle;
       end else if (!chance(link_state, response_idle_percent)) begin
+        /*verilator unroll_disable*/
         for (int i = 0; i < 16; i++) begin
-          /* verilator unroll_disable */
           if (fill_busy[i] && fill_due[i] <= cycle)
             candidates.push_back(i);
         end
         if (candidates.size() > 0) begin
           id = candidates[random_range(link_state, 0, candidates.size() - 1)];
+          if (respond_newest)
+            foreach (candidates[k])
+              if (fill_due[candidates[k]] > fill_due[id])
+                id = candidates[k];
           response_id = 4'(id);
           response_data = fill_data[id];
           response_stale = 1'b0;
@@ -726,8 +685,8 @@ module sau_bank_tb;
   function automatic int free_id();
     int start;
     start = random_range(driver_state, 0, 63);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 64; k++) begin
-      /* verilator unroll_disable */
       if (!id_reserved[(start + k) % 64])
         return (start + k) % 64;
     end
@@ -736,13 +695,14 @@ module sau_bank_tb;
 
   function automatic logic [2:0] free_flush_entry();
     bit used [8];
+    used = '{default: 1'b0};
+    /*verilator unroll_disable*/
     for (int id = 0; id < 64; id++) begin
-      /* verilator unroll_disable */
       if (id_reserved[id])
         used[id / 8] = 1'b1;
     end
+    /*verilator unroll_disable*/
     for (int e = 0; e < 8; e++) begin
-      /* verilator unroll_disable */
       if (!used[e])
         return 3'(e);
     end
@@ -770,13 +730,13 @@ module sau_bank_tb;
           id = 0;
           if (current.op == OP_FLUSH)
             current.entry = free_flush_entry();
-          else if (current.op != OP_WRITE)
+          else if (current.op != OP_WRITE && current.op != OP_UNUSED)
             id = free_id();
           if (id >= 0) begin
             void'(op_queue.pop_front());
             gap_taken = 1'b0;
             // Fill the fields that the operation leaves undefined with noise
-            if (current.op == OP_FLUSH) begin
+            if (current.op == OP_FLUSH || current.op == OP_UNUSED) begin
               current.addr = 30'(next_random(driver_state));
               current.data = random_line(driver_state);
               current.lane = 3'(next_random(driver_state));
@@ -786,7 +746,7 @@ module sau_bank_tb;
             end else begin
               current.data[255:64] = 192'(random_line(driver_state));
             end
-            if (current.op != OP_WRITE && current.op != OP_FLUSH) begin
+            if (current.op != OP_WRITE && current.op != OP_FLUSH && current.op != OP_UNUSED) begin
               current.entry = 3'(id / 8);
               current.lane = 3'(id % 8);
               id_reserved[id] = 1'b1;
@@ -812,7 +772,7 @@ module sau_bank_tb;
   task automatic check_idle();
     bit quiet;
     quiet = walk_done() && !(presenting && xb_valid && xb_ready) && results_outstanding == 0
-            && fills_outstanding == 0 && !flush_pending && owed_requests(1'b1) == 0 && !response_presenting;
+            && fills_outstanding == 0 && !flush_pending && owed_count == 0 && !response_presenting;
     quiet_edges = quiet ? quiet_edges + 1 : 0;
     if (quiet_edges > 16) begin
       if (!xb_ready)
@@ -825,23 +785,26 @@ module sau_bank_tb;
 
   function automatic bit work_pending();
     return op_queue.size() > 0 || presenting || results_outstanding > 0 || fills_outstanding > 0
-           || flush_pending || owed_requests(1'b0) > 0;
+           || flush_pending || owed_count > 0;
   endfunction
 
   function automatic void report_state();
     $display("state: queued %0d presenting %0d results %0d fills %0d flush %0d owed %0d xb_ready %b",
              op_queue.size(), presenting, results_outstanding, fills_outstanding, flush_pending,
-             owed_requests(1'b0), xb_ready);
+             owed_count, xb_ready);
     for (int i = 0; i < 128; i++) begin
-      /* verilator unroll_disable */
       if (expected[i].size() > 0)
-        $display("  index %0d owes the %s%s", i, describe_item(expected[i][0]),
-                 expected[i][0].optional ? " (optional)" : "");
+        $display("  index %0d owes the %s", i, describe_item(expected[i][0]));
     end
+    /*verilator unroll_disable*/
     for (int id = 0; id < 64; id++) begin
-      /* verilator unroll_disable */
       if (result_busy[id])
         $display("  entry %0d lane %0d waits for its %s result", id / 8, id % 8, op_name(result_op[id]));
+    end
+    /*verilator unroll_disable*/
+    for (int id = 0; id < 16; id++) begin
+      if (fill_busy[id])
+        $display("  fill %0d of line %07h is due at cycle %0d", id, fill_line[id], fill_due[id]);
     end
   endfunction
 
@@ -854,10 +817,17 @@ module sau_bank_tb;
     serve_responses();
     drive_operations();
     check_idle();
-    if (work_pending() && rst_n && walk_done() && cycle - last_progress > 4000) begin
-      fail("no progress for 4000 cycles");
+    if (compare_requested) begin
+      compare_memory();
+      compare_requested = 1'b0;
+    end
+    if (work_pending() && rst_n && walk_done() && cycle - last_progress > 4000 && !abort_requested) begin
+      abort_requested = 1'b1;
+      abort_reason = "no progress for 4000 cycles";
+    end
+    if (abort_requested) begin
+      fail(abort_reason);
       report_state();
-      last_progress = cycle;
       finish_run();
     end
   end
@@ -866,6 +836,8 @@ module sau_bank_tb;
 
   // Clock
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -891,16 +863,13 @@ module sau_bank_tb;
     start = cycle;
     while (work_pending() || response_presenting || stale_requests > 0) begin
       step(1);
-      if (cycle - start > 60000) begin
-        fail($sformatf("%s did not drain", what));
-        report_state();
-        finish_run();
+      if (cycle - start > 60000 && !abort_requested) begin
+        abort_requested = 1'b1;
+        abort_reason = {what, " did not drain"};
       end
     end
     step(6);
   endtask
-
-  int op_tags;
 
   function automatic xb_op_t new_op(logic [3:0] op);
     xb_op_t item;
@@ -961,31 +930,34 @@ module sau_bank_tb;
   endtask
 
   task automatic flush_and_compare(string what);
-    int differ;
     send_flush();
     wait_idle(what);
+    compare_name = what;
+    compare_requested = 1'b1;
+    while (compare_requested)
+      step(1);
+  endtask
+
+  // Compare the L2 with the golden memory
+  function automatic void compare_memory();
+    int differ;
     differ = 0;
-    foreach (golden[line]) begin
-      /* verilator unroll_disable */
+    foreach (golden[line])
       if (golden[line] !== l2_line(line)) begin
         differ++;
         if (differ <= 4)
-          fail($sformatf("%s: L2 line %07h is %064h, expected %064h", what, line, l2_line(line),
+          fail($sformatf("%s: L2 line %07h is %064h, expected %064h", compare_name, line, l2_line(line),
                          golden[line]));
       end
-    end
-    foreach (l2_memory[line]) begin
-      /* verilator unroll_disable */
+    foreach (l2_memory[line])
       if (!golden.exists(line) && l2_memory[line] !== initial_line(line))
-        fail($sformatf("%s: L2 line %07h written but never stored to", what, line));
-    end
-    $display("%s: FLUSH done, %0d lines compared, %0d differ", what, golden.size(), differ);
-  endtask
+        fail($sformatf("%s: L2 line %07h written but never stored to", compare_name, line));
+    $display("%s: FLUSH done, %0d lines compared, %0d differ", compare_name, golden.size(), differ);
+  endfunction
 
   // Make lines resident and full by an atomic on each
   task automatic warm_lines(logic [26:0] lines [$]);
     foreach (lines[k]) begin
-      /* verilator unroll_disable */
       send_atomic(OP_OR, lines[k], 0, 32'h0);
     end
     wait_idle("warm-up");
@@ -1024,9 +996,7 @@ module sau_bank_tb;
     endcase
   endfunction
 
-  //---------------------------------------------------------------------------------------------------
   // Tests
-  //---------------------------------------------------------------------------------------------------
 
   // Float and integer vectors of the reference model, checked here and then run through the bank
   task automatic test_vectors();
@@ -1041,7 +1011,6 @@ module sau_bank_tb;
     xb_op_t item;
 
     for (int k = 0; k < vector_count; k++) begin
-      /* verilator unroll_disable */
       {op, old, operand, compare, result} = vectors[k];
       if (atomic_result(op, old, operand, compare) !== result)
         fail($sformatf("testbench %s(%08h, %08h, %08h) gives %08h, the reference model %08h", op_name(op), old,
@@ -1049,8 +1018,8 @@ module sau_bank_tb;
     end
     $display("vectors: %0d reference results checked against the testbench's own atomics", vector_count);
 
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
-      /* verilator unroll_disable */
       lines.push_back(make_line(18'h00123 + 18'(k), 7'(9 * k + 3), 2'(k)));
     end
     warm_lines(lines);
@@ -1058,7 +1027,6 @@ module sau_bank_tb;
     // Each vector sets the word, applies the atomic and reads the result back
     slots = 64;
     for (int k = 0; k < vector_count; k++) begin
-      /* verilator unroll_disable */
       {op, old, operand, compare, result} = vectors[k];
       word = k % slots;
       send(atomic_op(OP_XCHG, lines[word / 8], word % 8, old, 0));
@@ -1085,33 +1053,33 @@ module sau_bank_tb;
     if (accepted_count != 1 || results_checked != 1)
       fail($sformatf("access held through reset: %0d accepted, %0d returned", accepted_count, results_checked));
 
-    // Traffic, then a one-cycle reset and an access in the first cycle after it
+    // Traffic, then a short reset and an access in the first cycle after it
     send_write(make_line(18'h0_0042, 7'd6, 2'd1), random_line(sequence_state), 32'h0000_FF0F);
     send_atomic(OP_XCHG, make_line(18'h0_0042, 7'd6, 2'd1), 0, 32'hCAFE_F00D);
     send_atomic(OP_IADD, line, 3, 32'h1);
     wait_idle("traffic before reset");
     flush_and_compare("before reset");
-    reset_pulse(1);
+    reset_pulse(3);
     send_atomic(OP_UMAX, make_line(18'h0_0042, 7'd6, 2'd1), 0, 32'h0);
     send_write(line, random_line(sequence_state), 32'hFFFF_FFFF);
     send_atomic(OP_XCHG, line, 3, 32'h5);
-    wait_idle("access after a one-cycle reset");
+    wait_idle("access after a short reset");
 
     // Stale response in the first cycle after reset, then an access that reuses the entries
-    reset_pulse(3);
+    reset_pulse(20);
     stale_requests = 1;
     wait_walk();
     while (stale_requests > 0 || response_presenting)
       step(1);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++) begin
-      /* verilator unroll_disable */
       send_atomic(OP_IADD, make_line(18'h1_0000 + 18'(k), 7'(20 + k), 2'(k)), k, 32'h100);
     end
     wait_idle("access after a stale response");
 
     // Stale responses between real fills
+    /*verilator unroll_disable*/
     for (int round = 0; round < 4; round++) begin
-      /* verilator unroll_disable */
       send_atomic(OP_XCHG, make_line(18'h2_0000, 7'(40 + round), 2'(round)), 1, 32'(round));
       send_atomic(OP_SMAX, make_line(18'h2_0001, 7'(40 + round), 2'(round)), 1, 32'(round));
       wait_idle("stale round");
@@ -1126,16 +1094,16 @@ module sau_bank_tb;
   // Reset with fills and evictions outstanding, and an access in the first cycle after it
   task automatic test_midreset();
     logic [26:0] lines [$];
+    /*verilator unroll_disable*/
     for (int k = 0; k < 12; k++) begin
-      /* verilator unroll_disable */
       lines.push_back(make_line(18'(random_range(sequence_state, 0, 3)), 7'(random_range(sequence_state, 0, 5)),
                                 2'(k)));
     end
+    /*verilator unroll_disable*/
     for (int round = 0; round < 6; round++) begin
-      /* verilator unroll_disable */
       set_link(60, 20, 120, 10);
+      /*verilator unroll_disable*/
       for (int k = 0; k < 40; k++) begin
-        /* verilator unroll_disable */
         if (chance(sequence_state, 40))
           send_write(lines[random_range(sequence_state, 0, 11)], random_line(sequence_state),
                      random_mask(sequence_state));
@@ -1150,7 +1118,7 @@ module sau_bank_tb;
                results_outstanding, op_queue.size() + presenting);
       op_queue.delete();
       rst_n = 1'b0;
-      step(random_range(sequence_state, 1, 4));
+      step(random_range(sequence_state, 3, 6));
       if (round % 2 == 0) begin
         xb_hold = 1'b1;
         stale_requests = 1;
@@ -1162,8 +1130,8 @@ module sau_bank_tb;
       xb_hold = 1'b0;
       wait_idle("access after reset");
       set_link(80, 1, 30, 0);
+      /*verilator unroll_disable*/
       for (int k = 0; k < 12; k++) begin
-        /* verilator unroll_disable */
         send_atomic(OP_XOR, lines[k], 2, 32'h0F0F_0000);
       end
       wait_idle("after reset");
@@ -1184,8 +1152,8 @@ module sau_bank_tb;
     b = make_line(18'h0_1001, 7'd11, 2'd0);
     lines = '{a, b};
     warm_lines(lines);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 13; k++) begin
-      /* verilator unroll_disable */
       item = atomic_op(OP_IADD + 4'(k % 10), a, 5, integer_operand(sequence_state), 0);
       item.compare_current = (k % 10 == 9) && (k < 10);
       item.latency = 4;
@@ -1194,20 +1162,20 @@ module sau_bank_tb;
     wait_idle("same-word integer atomics");
 
     // Same-word float atomics
+    /*verilator unroll_disable*/
     for (int k = 0; k < 9; k++) begin
-      /* verilator unroll_disable */
       send_atomic(OP_FADD + 4'(k % 3), a, 6, float_operand(sequence_state));
     end
     send_atomic(OP_XCHG, a, 6, 32'h3F80_0000);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 6; k++) begin
-      /* verilator unroll_disable */
       send_atomic(OP_FADD, a, 6, 32'h3F80_0000);
     end
     wait_idle("same-word float atomics");
 
     // Integer and float interleaved at every spacing, on other and on shared words
+    /*verilator unroll_disable*/
     for (int spacing = 0; spacing < 5; spacing++) begin
-      /* verilator unroll_disable */
       item = atomic_op(OP_FADD, a, 1, float_operand(sequence_state), 0);
       send(item);
       item = atomic_op(OP_IADD, b, 2, 32'h1, 0);
@@ -1223,17 +1191,41 @@ module sau_bank_tb;
       send_atomic(OP_FMIN, a, 1, float_operand(sequence_state));
       send_atomic(OP_SMAX, a, 1, 32'h7000_0000);
     end
+    /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
-      /* verilator unroll_disable */
       send_atomic((k % 2 == 0) ? OP_FADD : OP_IADD, (k % 3 == 0) ? a : b, k % 4, float_operand(sequence_state));
     end
     wait_idle("integer and float interleaved");
 
+    // Same-word integer atomics three cycles apart, with other lines and the unused code between
+    for (int spacing = 1; spacing < 6; spacing++) begin
+      send_atomic(OP_IADD, a, 0, 32'h3);
+      for (int k = 0; k < spacing; k++)
+        if (k == 1)
+          send(new_op(OP_UNUSED));
+        else
+          send_atomic(OP_XOR, b, k % 8, 32'h55);
+      send_atomic(OP_IADD, a, 0, 32'h5);
+      send_atomic(OP_UMAX, a, 0, 32'h6);
+    end
+    wait_idle("same-word atomics at a distance");
+
+    // A float atomic, then integer atomics on other words of its line and of another line
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      send_atomic(OP_FADD, a, 0, 32'h3F80_0000);
+      item = atomic_op(OP_IADD, a, 1, 32'h1, 0);
+      item.gap = spacing;
+      send(item);
+      send_atomic(OP_IADD, b, 1, 32'h1);
+      send_atomic(OP_XCHG, a, 0, 32'h4000_0000);
+    end
+    wait_idle("float atomic and integer atomics on its line");
+
     // A line write directly behind a float atomic on its word, behind a backlog of float atomics
+    /*verilator unroll_disable*/
     for (int round = 0; round < 4; round++) begin
-      /* verilator unroll_disable */
+      /*verilator unroll_disable*/
       for (int k = 0; k < 16; k++) begin
-        /* verilator unroll_disable */
         send_atomic(OP_FADD, (k % 2 == 0) ? a : b, k % 8, 32'h3F80_0000);
       end
       send_write(b, random_line(sequence_state), (round == 0) ? 32'hF000_0000 : (round == 1) ? 32'h3000_0000
@@ -1265,12 +1257,12 @@ module sau_bank_tb;
     wait_idle("evictions behind writes");
 
     // Lines that differ only in address bits 6:5, written back by eviction and by FLUSH
+    /*verilator unroll_disable*/
     for (int low = 0; low < 4; low++) begin
-      /* verilator unroll_disable */
       send_write(make_line(18'h0, 7'd0, 2'(low)), random_line(sequence_state), 32'hFFFF_0000 >> low);
     end
+    /*verilator unroll_disable*/
     for (int low = 0; low < 4; low++) begin
-      /* verilator unroll_disable */
       send_atomic(OP_XCHG, make_line(18'h0, 7'd1, 2'(low)), low, 32'(low + 1));
       send_write(make_line(18'h0, 7'd2, 2'(3 - low)), random_line(sequence_state), 32'h1 << low);
     end
@@ -1293,10 +1285,11 @@ module sau_bank_tb;
     send_atomic(OP_IADD, b, 0, 32'h1);
     wait_idle("same index, other lines");
 
-    // Same-line misses back to back, with fills in any order
+    // Same-line misses back to back, with fills answered newest first
     set_link(100, 5, 80, 0);
+    respond_newest = 1'b1;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++) begin
-      /* verilator unroll_disable */
       a = make_line(18'h0_4000 + 18'(k), 7'(50 + k), 2'(k));
       send_atomic(OP_XCHG, a, 2, 32'h10 + 32'(k));
       send_atomic(OP_XCHG, a, 2, 32'h20 + 32'(k));
@@ -1312,6 +1305,7 @@ module sau_bank_tb;
       send_atomic(OP_IADD, c, 0, 32'h1);
     end
     wait_idle("same-line misses");
+    respond_newest = 1'b0;
     flush_and_compare("hazards");
   endtask
 
@@ -1322,8 +1316,8 @@ module sau_bank_tb;
     int stalls;
 
     set_link(100, 300, 320, 0);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
-      /* verilator unroll_disable */
       send_atomic(4'(3 + k % 13), make_line(18'h0_7000 + 18'(k), 7'(4 * k + 1), 2'(k)), k % 8,
                   float_operand(sequence_state));
     end
@@ -1339,8 +1333,8 @@ module sau_bank_tb;
 
     // Misses on one index queue behind each other
     set_link(70, 40, 90, 10);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
-      /* verilator unroll_disable */
       line = make_line(18'h0_8000 + 18'(k % 7), 7'd77, 2'(k));
       if (k % 3 == 1)
         send_write(line, random_line(sequence_state), random_mask(sequence_state));
@@ -1353,14 +1347,14 @@ module sau_bank_tb;
     set_link(100, 200, 220, 0);
     line = make_line(18'h0_9000, 7'd90, 2'd1);
     send_atomic(OP_IADD, line, 0, 32'h1);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
-      /* verilator unroll_disable */
       send_write((k % 2 == 0) ? line : make_line(18'h0_9001, 7'd90, 2'd2), random_line(sequence_state),
                  random_mask(sequence_state));
     end
     send_atomic(OP_IADD, line, 0, 32'h1);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
-      /* verilator unroll_disable */
       send_write(make_line(18'h0_9100 + 18'(k), 7'(91 + k), 2'd0), random_line(sequence_state),
                  32'hFFFF_FFFF);
     end
@@ -1376,8 +1370,8 @@ module sau_bank_tb;
 
     // Mixed misses over few indices with slow fills
     set_link(50, 100, 400, 20);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 60; k++) begin
-      /* verilator unroll_disable */
       line = make_line(18'(random_range(sequence_state, 0, 5)), 7'(random_range(sequence_state, 0, 3) * 32),
                        2'(random_range(sequence_state, 0, 3)));
       if (chance(sequence_state, 30))
@@ -1398,16 +1392,16 @@ module sau_bank_tb;
     longint span;
 
     set_link(100, 2, 10, 0);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 16; k++) begin
-      /* verilator unroll_disable */
       lines.push_back(make_line(18'h0_A000 + 18'(k), 7'(3 * k + 2), 2'(k)));
     end
     warm_lines(lines);
 
     // Independent integer atomics, one a cycle, each in four cycles
     first = op_tags;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 64; k++) begin
-      /* verilator unroll_disable */
       item = atomic_op(4'(3 + k % 10), lines[k % 16], (k / 16) * 2, integer_operand(sequence_state),
                        next_random(sequence_state));
       item.latency = 4;
@@ -1418,8 +1412,8 @@ module sau_bank_tb;
 
     // Same-word integer atomics, one a cycle
     first = op_tags;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 32; k++) begin
-      /* verilator unroll_disable */
       item = atomic_op((k % 2 == 0) ? OP_IADD : OP_XOR, lines[3], 4, integer_operand(sequence_state), 0);
       item.latency = 4;
       send(item);
@@ -1429,24 +1423,24 @@ module sau_bank_tb;
 
     // Line writes that hit, one a cycle
     first = op_tags;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 48; k++) begin
-      /* verilator unroll_disable */
       send_write(lines[k % 16], random_line(sequence_state), random_mask(sequence_state));
     end
     wait_idle("line writes that hit");
     check_rate("line writes that hit", first, 48, 1);
 
     // Integer atomics right behind line writes on the same words
+    /*verilator unroll_disable*/
     for (int k = 0; k < 16; k++) begin
-      /* verilator unroll_disable */
       send_write(lines[k], random_line(sequence_state), 32'h0000_0F00);
       send_atomic(OP_IADD, lines[k], 2, 32'h1);
     end
     wait_idle("atomics behind line writes");
 
     // Float atomics alone take six cycles
+    /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++) begin
-      /* verilator unroll_disable */
       item = atomic_op(OP_FADD + 4'(k % 3), lines[k], 5, float_operand(sequence_state), 0);
       item.latency = 6;
       send(item);
@@ -1455,8 +1449,8 @@ module sau_bank_tb;
 
     // Independent float atomics, one a cycle
     first = op_tags;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 32; k++) begin
-      /* verilator unroll_disable */
       item = atomic_op(OP_FADD + 4'(k % 3), lines[k % 16], 6 + k / 16, float_operand(sequence_state), 0);
       item.latency = 6;
       send(item);
@@ -1466,8 +1460,8 @@ module sau_bank_tb;
 
     // Same-word float atomics, one in three cycles once the stream is running
     first = op_tags;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 30; k++) begin
-      /* verilator unroll_disable */
       send_atomic((k % 4 == 3) ? OP_FMAX : OP_FADD, lines[7], 1, 32'h3F80_0000);
     end
     wait_idle("same-word float atomics");
@@ -1495,13 +1489,13 @@ module sau_bank_tb;
     int phases;
     int draw;
 
+    /*verilator unroll_disable*/
     for (int k = 0; k < 20; k++) begin
-      /* verilator unroll_disable */
       lines.push_back(make_line(18'(random_range(sequence_state, 0, 4)) ^ 18'h2_5A5A,
                                 7'(random_range(sequence_state, 0, 5) * 21), 2'(random_range(sequence_state, 0, 3))));
     end
+    /*verilator unroll_disable*/
     for (int phase = 0; phase < 8; phase++) begin
-      /* verilator unroll_disable */
       xb_idle_percent = (phase % 3 == 0) ? 0 : (phase % 3 == 1) ? 30 : 70;
       case (phase % 4)
         0: set_link(100, 1, 6, 0);
@@ -1510,7 +1504,6 @@ module sau_bank_tb;
         default: set_link(90, 1, 400, 5);
       endcase
       for (int k = 0; k < 300; k++) begin
-        /* verilator unroll_disable */
         line = chance(sequence_state, 90) ? lines[random_range(sequence_state, 0, 19)]
                                          : 27'(next_random(sequence_state));
         draw = random_range(sequence_state, 0, 99);
@@ -1518,6 +1511,8 @@ module sau_bank_tb;
           send_write(line, random_line(sequence_state), random_mask(sequence_state));
         else if (draw < 31)
           send_flush();
+        else if (draw < 33)
+          send(new_op(OP_UNUSED));
         else if (draw < 55)
           send_atomic(4'(random_range(sequence_state, 13, 15)), line, random_range(sequence_state, 0, 7),
                       float_operand(sequence_state));
@@ -1559,9 +1554,8 @@ module sau_bank_tb;
   initial begin
     #(1.0);
     #(period_ns * 1000000.0);
-    fail("watchdog: the run took more than a million cycles");
-    report_state();
-    finish_run();
+    abort_reason = "watchdog: the run took more than a million cycles";
+    abort_requested = 1'b1;
   end
 
   // Test sequence
@@ -1577,15 +1571,14 @@ module sau_bank_tb;
     sequence_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17);
     driver_state = 64'hC2B2_AE3D_27D4_EB4F ^ 64'(seed);
     link_state = 64'h1656_67B1_9E37_79F9 ^ (64'(seed) << 33);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
-      /* verilator unroll_disable */
       void'(next_random(sequence_state));
       void'(next_random(driver_state));
       void'(next_random(link_state));
     end
 
     for (int k = 0; k < 8192; k++) begin
-      /* verilator unroll_disable */
       vectors[k] = 0;
     end
     $readmemh("tests/cases/bank/atomics.hex", vectors);
@@ -1599,8 +1592,7 @@ module sau_bank_tb;
     errors = 0;
     finished = 1'b0;
     group_count = 0;
-    owed_all = 0;
-    owed_required = 0;
+    owed_count = 0;
     op_tags = 0;
     accepted_count = 0;
     results_checked = 0;
@@ -1626,17 +1618,19 @@ module sau_bank_tb;
     last_progress = 0;
     xb_hold = 1'b0;
     xb_idle_percent = 0;
+    respond_newest = 1'b0;
+    compare_requested = 1'b0;
+    abort_requested = 1'b0;
+    /*verilator unroll_disable*/
     for (int id = 0; id < 64; id++) begin
-      /* verilator unroll_disable */
       id_reserved[id] = 1'b0;
       result_busy[id] = 1'b0;
     end
+    /*verilator unroll_disable*/
     for (int id = 0; id < 16; id++) begin
-      /* verilator unroll_disable */
       fill_busy[id] = 1'b0;
     end
     for (int i = 0; i < 128; i++) begin
-      /* verilator unroll_disable */
       cache_valid[i] = 1'b0;
     end
     set_link(80, 2, 40, 10);

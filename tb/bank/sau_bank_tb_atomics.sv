@@ -5,6 +5,7 @@
 package sau_bank_tb_atomics;
 
   localparam logic [3:0] OP_WRITE = 4'd0;
+  localparam logic [3:0] OP_UNUSED = 4'd1;
   localparam logic [3:0] OP_FLUSH = 4'd2;
   localparam logic [3:0] OP_IADD = 4'd3;
   localparam logic [3:0] OP_SMIN = 4'd4;
@@ -94,7 +95,6 @@ package sau_bank_tb_atomics;
     // Round to 24 significant bits, ties to even
     top = 0;
     for (int i = 0; i < 300; i++) begin
-      /* verilator unroll_disable */
       if (magnitude[i])
         top = i;
     end
