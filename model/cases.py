@@ -95,9 +95,8 @@ def small_float_values(rng, fraction_bits):
 def conversion_run():
     builder = Builder("convert", 11, {KNOB_GAP_PCT: 20, KNOB_RET_READY_PCT: 70, KNOB_L2_READY_PCT: 60})
     rng = builder.random
-    bases = {fmt: 0x004000 + 0x400 * fmt for fmt in range(8)}
     for fmt in range(8):
-        builder.config(fmt, fmt, bases[fmt], 32 * convert.TEXEL_BYTES[fmt] // 32 * 8, 256, 256)
+        builder.config(fmt, fmt, 0x004000 + 0x1000 * fmt, convert.TEXEL_BYTES[fmt] * 8, 256, 512)
 
     # Normalized formats around every code boundary
     unorm = []
@@ -114,13 +113,17 @@ def conversion_run():
     rng.shuffle(snorm)
     store_rows(builder, convert.RGBA8_SNORM, [texel_of(c) for c in chunks(snorm, 4)], 0)
 
+    # Every sRGB boundary reaches each of R, G and B in each pack lane
     srgb = []
     for threshold in convert.SRGB_THRESHOLDS:
         srgb += [threshold - 1, threshold]
     srgb += [0x3B4D2E1B, 0x3B4D2E1C, 0x3B4D2E1D, 0x3F7FFFFF] + SPECIAL_FLOATS
-    rng.shuffle(srgb)
     alpha = [w for k in range(255) for w in neighbours(Fraction(2 * k + 1, 510))]
-    texels = [texel_of(c[:3] + [rng.choice(alpha)]) for c in chunks(srgb, 3)]
+    queues = [[rng.sample(srgb, len(srgb)) for _ in range(3)] for _ in range(4)]
+    texels = []
+    for k in range(len(srgb) // 2):
+        for lane in range(8):
+            texels.append(texel_of([queues[lane % 4][c][2 * k + lane // 4] for c in range(3)] + [rng.choice(alpha)]))
     store_rows(builder, convert.RGBA8_SRGB, texels, 0)
 
     ten = []
@@ -159,7 +162,7 @@ def conversion_run():
         for lane in range(8):
             if rng.random() < 0.7:
                 x = rng.choice([rng.randrange(8), 255, 256, rng.randrange(300)])
-                y = rng.choice([200 + rng.randrange(4), 255, 256, 0xFFFF])
+                y = rng.choice([500 + rng.randrange(4), 511, 512, 0xFFFF])
                 lanes.append((lane, x, y, texel_of([random_float(rng) for _ in range(4)])))
         builder.store(fmt, lanes)
     return builder
@@ -553,6 +556,8 @@ def hazard_run():
     builder.drain()
     builder.knob(KNOB_FILL_NEWEST, 0)
 
+    timed_protocol_cases(builder, 5)
+
     # Many misses in every bank with fills returned in any order
     builder.knob(KNOB_FILL_MAX, 500)
     for trial in range(40):
@@ -561,6 +566,102 @@ def hazard_run():
                        [(lane, 8 * rng.randrange(64), y, random_float(rng)) for lane in range(8)])
     builder.knob(KNOB_FILL_MAX, 300)
     return builder
+
+
+def timed_protocol_cases(builder, desc):
+    """Protocol model cases that need short or held fills, on lines X and Y of bank 0, index 0.
+
+    Single-lane requests back to back reach a bank about one a cycle, and each spacer (an IADD on a word of another
+    bank) delays the next one at bank 0 by about a cycle.
+    """
+    spacer = next((x, 5) for x in range(0, 4096, 8) if builder.bank(desc, x, 5) == 1)
+    builder.store(desc, [(0, spacer[0], spacer[1], 0)])
+
+    def spacers(count):
+        for _ in range(count):
+            builder.atomic(ops.IADD, desc, [(0, spacer[0], spacer[1], 1)], BACK_TO_BACK)
+
+    def fresh():
+        builder.flush()
+        builder.drain()
+
+    builder.knob(KNOB_FILL_MIN, 1)
+    builder.knob(KNOB_FILL_MAX, 2)
+    for gap in range(3):
+        # A FADD on X, then a miss on Y that evicts X
+        fresh()
+        builder.store(desc, [(0, 0, 0, 0x3F800000)])
+        builder.drain()
+        builder.atomic(ops.FADD, desc, [(0, 0, 0, 0x40000000)])
+        spacers(gap)
+        builder.store(desc, [(0, 24, 1, 0x51)], BACK_TO_BACK)
+        builder.flush(BACK_TO_BACK)
+
+        # An IADD on Y, then a store to X that evicts Y, and a store pair on one index
+        builder.store(desc, [(0, 25, 1, 0x100)])
+        builder.drain()
+        builder.atomic(ops.IADD, desc, [(0, 25, 1, 7)])
+        spacers(gap)
+        builder.store(desc, [(0, 0, 0, 0x52)], BACK_TO_BACK)
+        builder.atomic(ops.IADD, desc, [(0, 25, 1, 1)], BACK_TO_BACK)
+        builder.store(desc, [(0, 24, 1, 0x53)], BACK_TO_BACK)
+        spacers(gap)
+        builder.store(desc, [(0, 0, 0, 0x54)], BACK_TO_BACK)
+        builder.flush(BACK_TO_BACK)
+
+        # A miss, then a store to its word, with a fill that answers at once
+        builder.atomic(ops.IADD, desc, [(0, 0, 0, 3)])
+        spacers(gap)
+        builder.store(desc, [(0, 0, 0, 0x55)], BACK_TO_BACK)
+        builder.atomic(ops.IADD, desc, [(0, 0, 0, 0)], BACK_TO_BACK)
+
+        # A miss on Y, then a store to both of its first words
+        builder.atomic(ops.IADD, desc, [(0, 25, 1, 1)], BACK_TO_BACK)
+        spacers(gap)
+        builder.store(desc, [(0, 24, 1, 0x56), (1, 25, 1, 0x57)], BACK_TO_BACK)
+        builder.atomic(ops.IADD, desc, [(0, 25, 1, 0)], BACK_TO_BACK)
+
+    # Replays and new operations on one index, which must not send each other back for ever
+    fresh()
+    builder.store(desc, [(0, 0, 0, 1), (1, 1, 0, 2)])
+    builder.atomic(ops.IADD, desc, [(0, 24, 1, 1)], BACK_TO_BACK)
+    spacers(1)
+    builder.atomic(ops.FADD, desc, [(0, 0, 0, 0x3F800000)], BACK_TO_BACK)
+    spacers(9)
+    builder.atomic(ops.IADD, desc, [(0, 1, 0, 1)], BACK_TO_BACK)
+    builder.atomic(ops.IADD, desc, [(0, 24, 1, 1)], BACK_TO_BACK)
+
+    # An eviction and a fill of one line in link order
+    fresh()
+    builder.store(desc, [(0, 24, 1, 0x61), (1, 25, 1, 0x62)])
+    builder.atomic(ops.IADD, desc, [(0, 0, 0, 1)], BACK_TO_BACK)
+    builder.atomic(ops.IADD, desc, [(0, 24, 1, 1)], BACK_TO_BACK)
+
+    # A miss held 200 cycles with twenty atomics behind it on its index
+    builder.knob(KNOB_FILL_MIN, 20)
+    builder.knob(KNOB_FILL_MAX, 40)
+    fresh()
+    builder.fill_hold(200)
+    builder.atomic(ops.IADD, desc, [(0, 0, 0, 1)])
+    for k in range(20):
+        x, y = [(0, 0), (24, 1), (1, 0), (25, 1)][k % 4]
+        op = [ops.IADD, ops.FADD, ops.XOR, ops.UMAX][k % 4]
+        builder.atomic(op, desc, [(0, x, y, 0x3F800000 + k)], BACK_TO_BACK)
+    builder.drain()
+
+    # A miss on X with its fill held, then one on Y, and a FLUSH while a fill is held
+    fresh()
+    builder.fill_hold(20)
+    builder.atomic(ops.IADD, desc, [(0, 0, 0, 1)])
+    spacers(4)
+    builder.atomic(ops.IADD, desc, [(0, 24, 1, 1)], BACK_TO_BACK)
+    builder.drain()
+    builder.fill_hold(60)
+    builder.atomic(ops.IADD, desc, [(0, 1, 0, 1)])
+    builder.flush(BACK_TO_BACK)
+    builder.atomic(ops.IADD, desc, [(0, 1, 0, 1)], BACK_TO_BACK)
+    builder.knob(KNOB_FILL_MIN, 20)
+    builder.knob(KNOB_FILL_MAX, 300)
 
 
 # Reset
@@ -618,6 +719,20 @@ def reset_run():
     setup()
     traffic(30)
 
+    # A reset while a miss on X waits for its fill, then a miss on Y that takes the same entry
+    builder.config(2, convert.R32, 0, 512, 4096, 256)
+    builder.knob(KNOB_FILL_MIN, 200)
+    builder.knob(KNOB_FILL_MAX, 300)
+    builder.flush()
+    builder.atomic(ops.IADD, 2, [(0, 1, 0, 1)])
+    builder.reset(3, mid=True)
+    builder.config(2, convert.R32, 0, 512, 4096, 256, BACK_TO_BACK)
+    builder.atomic(ops.IADD, 2, [(0, 24, 1, 1)], BACK_TO_BACK)
+    builder.knob(KNOB_FILL_MIN, 10)
+    builder.knob(KNOB_FILL_MAX, 60)
+    setup()
+    traffic(10)
+
     # Another reset alone, with stale fill responses after it
     builder.drain()
     builder.reset(4, stale=True)
@@ -672,6 +787,19 @@ def flush_run():
         builder.atomic(ops.UMAX, 0, [(lane, rng.randrange(512), rng.randrange(300, 512), rng.getrandbits(32))
                                      for lane in range(8)])
         builder.flush()
+
+    # One link stalled from the start of a FLUSH walk, and stalled again in short bursts during it
+    for link in range(4):
+        for trial in range(12):
+            builder.store(1, [(lane, rng.randrange(128), rng.randrange(512), rng.getrandbits(128))
+                              for lane in range(8)], BACK_TO_BACK)
+        builder.drain(4)
+        builder.l2_stall(120, 1 << link)
+        builder.flush(BACK_TO_BACK)
+        for burst in range(6):
+            builder.wait(130 + 7 * burst)
+            builder.l2_stall(3 + burst, 1 << link)
+        builder.drain()
     return builder
 
 

@@ -39,7 +39,7 @@ for run in $runs; do
     grep -E '^ERROR|BENCH FAIL' "$log" | head -5
     failed=$(( failed + 1 ))
   fi
-  grep '^FIGURE' "$log" || true
+  grep -E '^FIGURE|LIMIT MISS' "$log" || true
 done
 echo "run_sau_tb: $failed of the runs failed, $total ms of simulation"
 [ "$failed" -eq 0 ]

@@ -179,7 +179,6 @@ module sau_tb;
   int drain_idle;
   int wait_left;
   int reset_left;
-  bit reset_waiting;
   int reset_wait_cycles;
   bit stale_due;
   bit stale_requested;
@@ -192,6 +191,7 @@ module sau_tb;
   pending_return_t return_queue [$];
   pending_fill_t fill_queue [4][$];
   bit [15:0] fill_busy [4];
+  logic [26:0] fill_line [4][16];
   bit stale_presented [4];
 
   logic [255:0] l2_memory [logic [26:0]];
@@ -434,7 +434,7 @@ module sau_tb;
       flush_outstanding = 0;
       if (entry.op != OP_FLUSH) fail("FLUSH response for a request that is not a FLUSH");
       if (memory_digest != expected[287:256]) begin
-        fail($sformatf("FLUSH response %0d left with L2 contents that differ from the model (digest %08x, expected %08x)",
+        fail($sformatf("FLUSH response %0d left with the L2 unlike the model (digest %08x, expected %08x)",
                        flush_count, memory_digest, expected[287:256]));
       end
     end
@@ -492,11 +492,22 @@ module sau_tb;
     if (fill_busy[b][data[3:0]]) begin
       fail($sformatf("link %0d: fill request with entry %0d, whose fill is still outstanding", b, data[3:0]));
     end
+
+    // A younger operation on the index of an outstanding miss waits behind it and sends no fill
+    for (int id = 0; id < 16; id++) begin
+      if (fill_busy[b][id] && fill_line[b][id][8:2] == line[8:2]) begin
+        fail($sformatf("link %0d: fill of line %07x while the fill of line %07x on its index is outstanding", b,
+                       line, fill_line[b][id]));
+      end
+    end
     fill_busy[b][data[3:0]] = 1;
+    fill_line[b][data[3:0]] = line;
     fill.id = data[3:0];
     fill.data = read_line(line);
     latency = knob[KNOB_FILL_MIN];
-    if (knob[KNOB_FILL_MAX] > knob[KNOB_FILL_MIN]) latency += random32() % (knob[KNOB_FILL_MAX] - knob[KNOB_FILL_MIN] + 1);
+    if (knob[KNOB_FILL_MAX] > knob[KNOB_FILL_MIN]) begin
+      latency += random32() % (knob[KNOB_FILL_MAX] - knob[KNOB_FILL_MIN] + 1);
+    end
     fill.due_edge = edge_count + latency;
     fill_queue[b].push_back(fill);
   endtask
@@ -675,8 +686,11 @@ module sau_tb;
     end else if (!links_idle()) begin
       return;
     end
-    if (flags[FLAG_RESET_MID]) $display("sau_tb: cycle %0d: reset for %0d cycles with fills outstanding", edge_count, cycles);
-    else $display("sau_tb: cycle %0d: reset for %0d cycles", edge_count, cycles);
+    if (flags[FLAG_RESET_MID]) begin
+      $display("sau_tb: cycle %0d: reset for %0d cycles with fills outstanding", edge_count, cycles);
+    end else begin
+      $display("sau_tb: cycle %0d: reset for %0d cycles", edge_count, cycles);
+    end
     reset_left = int'(cycles);
     stale_requested = flags[FLAG_RESET_STALE];
     reset_wait_cycles = 0;
@@ -904,33 +918,43 @@ module sau_tb;
     end
   endtask
 
+  // Figures of the specification's Throughput section
+  //
+  // A figure beyond its limit is reported but does not fail the run. The sign-off goals judge the figures, and a
+  // failing run would stop the coverage, mutant and gate-level checks, which rerun every run of the bench.
   task automatic report_figures();
-    if (window_used[1]) report_window(1, "store_cycles", 1);
-    if (window_used[2]) report_window(2, "atomic_rate", 0);
-    if (window_used[3]) report_window(3, "same_int_rate", 0);
-    if (window_used[4]) report_window(4, "same_float_rate", 0);
+    if (window_used[1]) report_window(1, "store_cycles", 1, 2.0);
+    if (window_used[2]) report_window(2, "atomic_rate", 0, 4.0);
+    if (window_used[3]) report_window(3, "same_int_rate", 0, 1.0);
+    if (window_used[4]) report_window(4, "same_float_rate", 0, 0.333);
     if (probe_count > 0) begin
       if (probe_int_count == 0 || probe_float_count == 0) fail("latency probes need integer and float atomics");
       $display("sau_tb: %0d latency probes, %0d integer, %0d float", probe_count, probe_int_count,
                probe_float_count);
       $display("FIGURE atomic_latency %0d", worst_latency);
+      if (worst_latency > 14) $display("sau_tb: LIMIT MISS: atomic_latency %0d is above 14", worst_latency);
     end
   endtask
 
-  task automatic report_window(int stream, string name, bit per_request);
+  task automatic report_window(int stream, string name, bit per_request, real limit);
     real span;
+    real figure;
     if (!window_done[stream] || window_requests[stream] < 128) begin
       fail($sformatf("measurement window of %s incomplete (%0d requests)", name, window_requests[stream]));
       return;
     end
     span = real'(window_end_edge[stream] - window_start_edge[stream]);
     if (per_request) begin
+      figure = span / real'(window_requests[stream]);
       $display("sau_tb: %s over %0d requests, %0.0f cycles", name, window_requests[stream], span);
-      $display("FIGURE %s %0.3f", name, span / real'(window_requests[stream]));
+      $display("FIGURE %s %0.3f", name, figure);
+      if (figure > limit) $display("sau_tb: LIMIT MISS: %s %0.4f is above %0.3f", name, figure, limit);
     end else begin
+      figure = real'(window_amount[stream]) / span;
       $display("sau_tb: %s over %0d requests, %0d atomics, %0.0f cycles", name, window_requests[stream],
                window_amount[stream], span);
-      $display("FIGURE %s %0.3f", name, real'(window_amount[stream]) / span);
+      $display("FIGURE %s %0.3f", name, figure);
+      if (figure < limit) $display("sau_tb: LIMIT MISS: %s %0.4f is below %0.3f", name, figure, limit);
     end
   endtask
 

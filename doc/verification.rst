@@ -1,0 +1,292 @@
+Verification
+============
+
+The unit is verified at the top level by a self-checking testbench, ``tb/sau_tb.sv``, that drives the request
+port, plays the four L2 links, and compares every response and the final L2 contents with a reference model
+written in Python from the specification and the interface document. The model runs ahead of the simulation.
+It turns each directed or random run into a stimulus file and the results that the unit must give, and the
+testbench reads both with ``$readmemh``. The bank and the pack have their own unit testbenches, which this
+document does not cover.
+
+Reference model
+---------------
+
+The model in ``model/`` works at the level of requests. It keeps the descriptor table, a byte memory that stands
+for the L2, and the residency of lines in the four direct-mapped banks. A request is applied in request order
+and its lanes in lane order, so the model gives the single outcome that the ordering table of the interface
+document demands wherever two requests meet on one word.
+
+=================== ==================================================================================
+Module              Contents
+=================== ==================================================================================
+``binary32.py``     Exact values of binary32 words as fractions, rounding to a binary grid, ties to even
+``convert.py``      The conversions of every texel format, and the packed texel bytes
+``atomics.py``      The 13 atomic operations, FADD, FMIN and FMAX included
+``unit.py``         Descriptors, bounds, byte addresses, the bank hash, the L2 memory and the unit itself
+``stimulus.py``     The stimulus and expected-result records that the testbench reads
+``cases.py``        The runs, directed and random
+``generate.py``     Writes every run's files into ``tests/cases/``
+``test_model.py``   Self-tests with known values
+=================== ==================================================================================
+
+Every conversion and every float operation is computed on the exact rational value and rounded once. The sRGB
+code boundary ``k + 1/2`` lies at ``x = r^(12/5)`` in the power segment, with ``r`` rational, so the model
+compares ``x^5`` with ``r^12`` and never approximates the transfer function. It searches the binary32 word just
+above each of the 255 boundaries once, and converts by bisection over those words.
+
+Run the self-tests from the repository root::
+
+    python3 -m unittest model.test_model
+
+They hold hand-typed values of every conversion (ties, denormals, overflow, NaN and infinities), FADD, FMIN
+and FMAX special cases, the integer operations, descriptor fields, bounds and address wrap, lane order, and
+every figure of the bank-hash table in the specification's Bank selection section. The sRGB boundaries are
+checked against an independent evaluation of ``255*s(x)`` in 60-digit decimal arithmetic on both sides of all
+255 boundaries and at 300 random inputs. FADD was also compared once with NumPy's binary32 addition on 200,000
+random pairs, and the RGBA16_FLOAT conversion with NumPy's binary16 conversion on 100,000 words, with no
+difference. NumPy is not needed by the project, so these two comparisons are not part of the self-tests.
+
+The L2 before any write holds a known function of the address, which the model and the testbench share. The
+word at byte address ``a`` is::
+
+    w = a * 32'h9E3779B1;  w ^= w >> 16;  w *= 32'h85EBCA6B;  w ^= w >> 13
+
+Stimulus files
+--------------
+
+Regenerate the files after any change to the model::
+
+    python3 -m model.generate
+
+Each run has a folder ``tests/cases/NAME/`` with three files, whose first line names the generator. Lines are
+fixed-width hexadecimal words.
+
+================ ====== ===========================================================================
+File             Bits   Contents
+================ ====== ===========================================================================
+``requests.hex`` 1,340  Control word (kind, flags, argument), then ``req_op``, ``req_mask``,
+                        ``req_desc``, ``req_tag``, ``req_addr`` and ``req_data`` as on the port
+``returns.hex``  320    Kind, ``ret_tag``, ``ret_mask``, the expected L2 digest for a FLUSH, ``ret_data``
+``memory.hex``   288    Every line that differs from the initial contents after the final FLUSH
+================ ====== ===========================================================================
+
+Besides requests, ``requests.hex`` holds events that the testbench applies in order: a reset (after the unit
+is idle, or while fills are outstanding), a wait until the unit is idle, a stall of the return port or of some
+L2 links for a number of cycles, a hold of every fill response, and new settings for the drivers. Inactive
+lanes carry random addresses and data. Every run ends with a FLUSH.
+
+Testbench
+---------
+
+The testbench instantiates ``sau`` as ``dut``, samples and drives every port at the falling edge of ``clk``,
+and decides at each falling edge which transfers the next rising edge makes. It uses no DPI, writes no file
+and reaches nothing inside ``dut``. Its drivers are set by the run.
+
+* Requests are presented with random gaps, or in the cycle after the previous acceptance when the stimulus
+  asks for it. Between requests the payload is random.
+* ``ret_ready`` is random, with stalls of a set length on request.
+* Each L2 link accepts requests with a random ``l2_B_req_ready``. It handles its requests in acceptance order:
+  an eviction is written into the memory at once, and a fill reads the line at once and answers after a random
+  latency, in any order among the link's ready fills (or newest first). The response carries the entry from
+  bits 3:0 of the fill request.
+* A reset returns the L2 memory to its initial contents and drops every outstanding fill, as the L2 end of a
+  link is reset with ``rst_n``. Resets last 3 to 20 cycles. While ``rst_n`` is low, requests and fill responses
+  are driven at random, and no transfer is counted.
+
+The testbench fails a run on any of these checks. The run prints ``BENCH PASS`` as its last line only when no
+check failed.
+
+====================================== ==========================================================================
+Check                                  Rule
+====================================== ==========================================================================
+Responses                              ``ret_tag``, ``ret_mask`` and every lane of ``ret_data`` equal the
+                                       model's, in request order, and no response comes without a request
+L2 at each FLUSH response              A digest of every line that differs from the initial contents equals the
+                                       model's when the FLUSH response transfers
+Final memory                           After the last FLUSH, every line equals the model's, and for 64 cycles
+                                       no port shows a request or response
+Link of each L2 request                The line's bank by the hash is the link's number
+Fill requests                          Zero mask, an entry that has no fill outstanding on the link, and no
+                                       fill outstanding on the same index of the link
+Evictions                              A mask that is not zero
+Valid and payload held                 ``ret_valid``, ``l2_B_req_valid`` and their payloads stay until taken
+Reset                                  ``req_ready`` and ``ret_valid`` are low after every edge with ``rst_n``
+                                       low, ``l2_B_req_valid`` and ``l2_B_rsp_ready`` after the third
+Reset walk                             ``req_ready`` and every ``l2_B_rsp_ready`` are low for 127 edges after
+                                       ``rst_n`` is first sampled high, and ``req_ready`` is high by the 140th
+FLUSH                                  ``req_ready`` is low from the FLUSH's acceptance until its response has
+                                       transferred
+Watchdog                               A transfer on some port at least every 4,000 to 8,000 cycles (set by the
+                                       run), and a fill outstanding when a mid-traffic reset is due
+====================================== ==========================================================================
+
+Runs
+----
+
+The sign-off bench check runs each line of the table with ``+period_ns`` added. The cycles are rounded, for
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 56 18
+
+   * - Plusargs
+     - Cycles
+     - What it covers
+     - Review cases
+   * - ``+test=convert``
+     - 1,500
+     - Stores of every format around every code boundary of the 8-bit formats and of the sRGB encode (each sRGB
+       boundary in R, G and B of every pack lane), sampled boundaries of RGB10A2, ties, denormals and overflow of
+       R11G11B10_FLOAT and RGBA16_FLOAT, NaN and infinities, lanes on one texel, partial masks, lanes out of bounds
+     -
+   * - ``+test=atomics``
+     - 2,500
+     - Every atomic on special operands, FADD, FMIN and FMAX on every pair of 22 special words, lanes of one request on
+       one word, random atomics on a small set of words
+     -
+   * - ``+test=config``
+     - 900
+     - A request in the cycle after its CONFIG, two CONFIGs back to back, bounds at the last texel and one past it,
+       every reserved format, atomics on formats other than R32, address wrap, CONFIG with any mask
+     -
+   * - ``+test=order``
+     - 4,100
+     - STORE then atomic or FLUSH behind a full pack, one word through several formats, a partial line then an atomic
+       on another word, FADD and integer atomics interleaved, a store behind two backed-up FADD requests, an eviction
+       directly behind a write, lines that differ only in ``a[6:5]``, and the protocol models' directed cases
+     - DR-1, DR-3, DR-5, R2-1, R2-2, R2-3
+   * - ``+test=hazard``
+     - 15,000
+     - Lines of four surfaces on one bank and index with slow fills, lanes on one word of an absent line, 24 misses in
+       one bank with fills held for 600 cycles, fills answered newest first, and the protocol models' directed cases
+       that need short or held fills
+     - DR-2, DR-3, DR-4, R2-4
+   * - ``+test=reset``
+     - 3,300
+     - An access in the first cycle after every reset, a reset alone, three resets with fills outstanding (one with
+       responses held, one while a FLUSH waits, one before a miss that takes the same entry), fill responses with a
+       random ``rsp_id`` after a reset
+     - DR-6
+   * - ``+test=flush``
+     - 9,300
+     - FLUSH back to back and with nothing cached, with every link stalled, behind atomic misses, with the return port
+       stalled until the collector fills, with one link stalled at a time, and with one link stalled from the start
+       of the walk and again in short bursts
+     -
+   * - ``+test=random +seed=1``
+     - 9,000
+     - Random stores of every format, atomics, CONFIG and FLUSH on 40 hot words, moderate backpressure
+     -
+   * - ``+test=stress +seed=2``
+     - 13,000
+     - As random on 12 hot words, with heavy backpressure on every port and fill latencies of 1 to 200 cycles
+     -
+   * - ``+test=workload``
+     - 2,400
+     - The sustained workload below
+     - DR-7, R2-5
+
+Every run checks the link of each L2 request and the L2 contents at each FLUSH, so every run also covers
+R2-3 (the bank rebuilds ``a[6:5]`` of its evictions) and R2-4 (fills carry their entry). Whole runs take
+about 4 s of simulation together, and the Verilator build about 35 s.
+
+The protocol models' directed cases use two lines of bank 0 at index 0 of a 4,096-wide R32 surface at base 0,
+X at texel (0, 0) and Y at texel (24, 1). At the top, single-lane requests sent back to back reach a bank about
+one a cycle, and an IADD on a word of another bank between them delays the next one by about a cycle, so the
+cases are repeated with zero to four such spacers. ``test=order`` holds a store behind backed-up FADDs, an
+eviction behind a write, two lanes of one XCHG on an absent line, a FADD followed by integer atomics on its line
+and same-word IADDs with unrelated operations between them. ``test=hazard`` holds, with fills of one or two
+cycles or held fills, a FADD on X followed by a miss on Y, an IADD on Y followed by a store that evicts Y, a miss
+followed by a store to its word, replays and new operations on one index, an eviction and a fill of one line in
+link order, twenty atomics behind a miss held 200 cycles, a FLUSH while a fill is held, a store behind a held
+miss on its index, twenty misses in one bank, and fills answered newest first. ``test=reset`` holds a miss on X
+outstanding at a reset, followed by a miss on Y in the second cycle after it.
+
+Workload and figures
+--------------------
+
+The workload run presents requests back to back with ``ret_ready`` and every ``l2_B_req_ready`` high and
+fills of 20 to 40 cycles, and measures each figure of the specification's Throughput section from request 32
+to request 160 of its stream. A figure that misses the specification's limit is printed with ``LIMIT MISS``
+but does not fail the run. The sign-off goals hold each figure to its limit, and a failing run would stop the
+coverage, mutant and gate-level checks, which rerun every run of the bench.
+
+================= ================================================================================= ========
+Figure            Measurement                                                                       Limit
+================= ================================================================================= ========
+store_cycles      Cycles between the acceptance of stream requests 32 and 160, over 128             2.0 max
+atomic_rate       Lanes returned by requests 33 to 160, over the cycles between the returns of      4.0 min
+                  requests 32 and 160
+same_int_rate     As atomic_rate, for single-lane IADD on one word                                  1.0 min
+same_float_rate   As atomic_rate, for single-lane FADD on one word                                  0.333 min
+atomic_latency    Worst count from the accepting edge (1) to the edge after which ``ret_valid`` is  14 max
+                  high, over 8 integer and 8 float single-lane atomics that hit alone
+================= ================================================================================= ========
+
+The store stream has 8-lane stores with every lane on its own line: rows of R32, RGBA8_SRGB, RGBA16_FLOAT,
+RGB10A2_UNORM and R11G11B10_FLOAT texels, and columns of 128 rows at widths of 1,280, 1,920, 2,560 and 3,840
+texels and at a pitch of 4 KB. A column store is limited by its most loaded bank, and no column at those
+widths spreads evenly (see the Bank selection section). The generator therefore picks columns whose banks
+receive 31 to 33 of the 128 lines, such that every bank receives 256 of the window's 1,024 line writes. It
+prints the split when it writes the run. With the most uneven columns (25 to 38 lines in one bank) the unit
+measured 2.07 cycles a store, as the specification's table predicts.
+
+The independent-atomic stream repeats a working set of 32 requests that stays resident: 16 columns at the same
+widths and at a 4 KB pitch, and 16 rows with lanes 8 texels apart, every lane on its own line, each bank
+receiving 64 lanes. Before the stream, a store to every word makes the lines hit. It uses the eight integer
+operations, because a FADD in the same bank would make integer results wait for the reservation register.
+
+Running
+-------
+
+Run every line of the table and the build::
+
+    tb/run_sau_tb.sh
+
+The script builds with Verilator into ``build/tb_top/``, reading the kit's cell model of the clock gate in
+place, and prints each run's result, time and figures. To see the checks fail, run this afterwards. It copies
+five runs into ``build/tb_top/negative/``, corrupts one expected word, digest, response or memory line in each,
+and requires ``BENCH FAIL`` from every copy::
+
+    python3 tb/check_sau_tb_fails.py
+
+Results
+-------
+
+The last full run gave the figures below.
+
+================= ========= ==========
+Figure            Measured  Limit
+================= ========= ==========
+store_cycles      2.000     2.0 max
+atomic_rate       4.000     4.0 min
+same_int_rate     1.000     1.0 min
+same_float_rate   0.333     0.333 min
+atomic_latency    12        14 max
+================= ========= ==========
+
+Every integer probe took 10 cycles and every float probe 12, as in the specification's Latency table. All ten
+runs pass, with seeds 1 to 5 as well, and so do 60 further random runs (30 stimulus seeds) and 20 runs with
+resets at random points, which were run from ``build/`` and are not committed. While the top was being changed,
+one version measured 2.016 for store_cycles, with two column stores that stalled the request port for a cycle
+each. The figure is sensitive to the depth of the bank queues, so watch it after every change there.
+
+The sign-off tool's coverage and mutant checks, run with a configuration of this bench outside the repository,
+gave 99.91% of lines and 99.88% of branches, and caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic. The survivors change bank 3's ready and link-queue conditions, a bank-queue bypass and a group
+condition of the crossbar. None of them changed a response or the L2 contents in any run. On an earlier draw,
+two survivors were sRGB table entries of single pack lanes, which led to sending every sRGB boundary through
+every channel of every pack lane.
+
+Limits of the testbench
+-----------------------
+
+* The testbench sees only the ports. It cannot tell when a dirty line is written back before a FLUSH, which
+  the interface leaves free, so it checks the L2 only at FLUSH responses and at the end.
+* The L2 model forgets its contents at a reset. A unit that wrote back pre-reset data after a reset would show
+  it in the final memory, but a reset never tests an L2 that keeps its data.
+* Rates and latency are measured in the workload run only. The figures depend on the columns chosen, as
+  described above.
+* The simulation is two-state. Unknown values after reset are the subject of the separate four-state
+  simulation.
