@@ -36,7 +36,7 @@ module sau_bank (
 
   assign scan_out = 3'b000;
 
-  // Register the reset; valid and ready outputs also fall at the first edge of a reset
+  // Register the reset, and clear the valid and ready outputs from the first edge of a reset
   logic reset_n;
   logic port_reset_n;
 
@@ -228,6 +228,7 @@ module sau_bank (
   logic [31:0]  decide_old;
   logic         decide_forward;
   logic [31:0]  decide_write_mask;
+  logic         evict_possible;
   logic         evict_push;
   logic [26:0]  evict_addr;
   logic [31:0]  evict_mask;
@@ -311,6 +312,7 @@ module sau_bank (
     .rearm                (rearm),
     .retire               (retire),
     .decision_id          (decision_id),
+    .evict_possible       (evict_possible),
     .evict_push           (evict_push),
     .evict_addr           (evict_addr),
     .evict_mask           (evict_mask),
@@ -405,6 +407,7 @@ module sau_bank (
     .port_reset_n   (port_reset_n),
     .scan_en        (scan_en),
     .walk_busy      (reset_walk),
+    .evict_possible (evict_possible),
     .evict_push     (evict_push),
     .evict_addr     (evict_addr),
     .evict_mask     (evict_mask),
@@ -437,7 +440,7 @@ module sau_bank (
   // Macros
   //-------------------------------------------------------------------------------------------------
 
-  // Tag macro: written by the lookup, or cleared one index a cycle after reset
+  // Write the tag macro from the lookup, or clear one index a cycle after reset
   logic        tag_enable;
   logic [6:0]  tag_address;
   logic [63:0] tag_data;
@@ -457,7 +460,7 @@ module sau_bank (
     .write_data    (tag_data)
   );
 
-  // Data macro K holds bytes 8K to 8K+7 of each line
+  // Write bytes 8K to 8K+7 of each line into data macro K
   logic [255:0] write_bits;
   logic [3:0]   write_enable;
 

@@ -29,7 +29,7 @@ module sau_bank_alu (
   assign signed_below = (old_value[31] != operand[31]) ? old_value[31] : unsigned_below;
   assign equal = old_value == compare;
 
-  // Select the new value; XCHG writes the operand
+  // Select the new value, the operand for XCHG
   always_comb begin
     case (op)
       OP_IADD:    new_value = sum;

@@ -1,4 +1,4 @@
-// Bank execute stage, atomic units and data writes
+// Bank execute stage
 
 module sau_bank_execute (
   input  logic         clk,
@@ -59,7 +59,7 @@ module sau_bank_execute (
   localparam logic [1:0] KIND_FLOAT = 2'd2;
 
   //-------------------------------------------------------------------------------------------------
-  // Operand register
+  // Register the operand
   //-------------------------------------------------------------------------------------------------
 
   logic [1:0]  execute_kind;
@@ -176,7 +176,7 @@ module sau_bank_execute (
   assign busy = execute_valid || float_valid[1] || float_done || write_valid;
 
   //-------------------------------------------------------------------------------------------------
-  // Result register for the forward
+  // Keep the new value for the forward
   //-------------------------------------------------------------------------------------------------
 
   logic result_load;
@@ -196,7 +196,7 @@ module sau_bank_execute (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Return port
+  // Drive the return port
   //-------------------------------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -230,25 +230,19 @@ module sau_bank_execute (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Data macro write, one cycle after the execute stage or after the last float stage
+  // Write the data macros one cycle after the execute stage or the last float stage
   //-------------------------------------------------------------------------------------------------
 
+  // The new value of an atomic is inserted into its word after the register, from the result register, so
+  // that the ALU and the float unit drive 32 flip-flops and not the whole line
   logic         write_next;
-  logic [255:0] next_data;
-  logic         write_clk;
+  logic         write_line_load;
+  logic         write_insert;
+  logic [2:0]   write_word;
+  logic [255:0] write_line;
 
   assign write_next = (execute_valid && (execute_write_mask != 32'd0)) || float_done;
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      if (float_done)
-        next_data[32 * w +: 32] = float_new;
-      else if (execute_integer && (execute_word == 3'(w)))
-        next_data[32 * w +: 32] = integer_new;
-      else
-        next_data[32 * w +: 32] = execute_write_data[32 * w +: 32];
-    end
-  end
+  assign write_line_load = execute_valid && !float_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -260,6 +254,9 @@ module sau_bank_execute (
     end
   end
 
+  logic write_clk;
+  logic write_line_clk;
+
   sau_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_next),
@@ -267,10 +264,31 @@ module sau_bank_execute (
     .gated_clk   (write_clk)
   );
 
+  sau_clock_gate u_write_line_gate (
+    .clk         (clk),
+    .enable      (write_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_line_clk)
+  );
+
   always_ff @(posedge write_clk) begin
     write_index <= float_done ? float_index[2] : execute_index;
     write_mask <= float_done ? (32'hF << {float_word[2], 2'b00}) : execute_write_mask;
-    write_data <= next_data;
+    write_word <= float_done ? float_word[2] : execute_word;
+    write_insert <= float_done || execute_integer;
+  end
+
+  always_ff @(posedge write_line_clk) begin
+    write_line <= execute_write_data;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      if (write_insert && (write_word == 3'(w)))
+        write_data[32 * w +: 32] = result_value;
+      else
+        write_data[32 * w +: 32] = write_line[32 * w +: 32];
+    end
   end
 
   logic landed_clk;

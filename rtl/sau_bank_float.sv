@@ -32,7 +32,7 @@ module sau_bank_float (
   localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
 
   //-------------------------------------------------------------------------------------------------
-  // Stage 1: classify, minimum and maximum, order the addends by magnitude
+  // Classify, pick the minimum or maximum, and order the addends by magnitude
   //-------------------------------------------------------------------------------------------------
 
   logic        a_sign;
@@ -61,7 +61,7 @@ module sau_bank_float (
   assign a_zero = a_exponent == 8'd0;
   assign b_zero = b_exponent == 8'd0;
 
-  // Order as real numbers, with -0 below +0
+  // Order as real numbers with -0 below +0
   logic [31:0] a_key;
   logic [31:0] b_key;
   logic        a_below;
@@ -86,7 +86,7 @@ module sau_bank_float (
       extreme = old_value;
   end
 
-  // Sums that need no adder
+  // Settle the sums that need no adder
   logic        special;
   logic [31:0] special_value;
 
@@ -109,7 +109,7 @@ module sau_bank_float (
       special_value = old_value;
   end
 
-  // Larger magnitude first
+  // Put the larger magnitude first
   logic        a_larger;
   logic [31:0] larger;
   logic [22:0] smaller;
@@ -120,7 +120,26 @@ module sau_bank_float (
   assign smaller = a_larger ? operand[22:0] : old_value[22:0];
   assign difference = a_larger ? (a_exponent - b_exponent) : (b_exponent - a_exponent);
 
-  // Stage 1 register
+  // Find the alignment shift and whether it drops a set bit of the smaller significand, which lies in bits 26:3
+  // of its extended form
+  logic [4:0]  a_trailing;
+  logic [4:0]  b_trailing;
+  logic [4:0]  shift;
+
+  always_comb begin
+    a_trailing = 5'd26;
+    b_trailing = 5'd26;
+    for (int i = 22; i >= 0; i--) begin
+      if (old_value[i])
+        a_trailing = 5'(i + 3);
+      if (operand[i])
+        b_trailing = 5'(i + 3);
+    end
+  end
+
+  assign shift = (difference > 8'd27) ? 5'd27 : difference[4:0];
+
+  // Register stage 1
   logic        stage1_direct;
   logic [31:0] stage1_direct_value;
   logic        stage1_sign;
@@ -128,7 +147,9 @@ module sau_bank_float (
   logic [7:0]  stage1_exponent;
   logic [23:0] stage1_larger;
   logic [23:0] stage1_smaller;
-  logic [7:0]  stage1_difference;
+  logic [4:0]  stage1_shift;
+  logic        stage1_near;
+  logic        stage1_sticky;
   logic [31:0] stage1_old;
   logic [2:0]  stage1_entry;
   logic [2:0]  stage1_lane;
@@ -156,7 +177,9 @@ module sau_bank_float (
     stage1_exponent <= larger[30:23];
     stage1_larger <= {1'b1, larger[22:0]};
     stage1_smaller <= {1'b1, smaller};
-    stage1_difference <= difference;
+    stage1_shift <= shift;
+    stage1_near <= (a_sign ^ b_sign) && (difference <= 8'd1);
+    stage1_sticky <= (a_larger ? b_trailing : a_trailing) < shift;
     stage1_old <= old_value;
     stage1_entry <= start_entry;
     stage1_lane <= start_lane;
@@ -166,56 +189,39 @@ module sau_bank_float (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Stage 2: align and add, with a near path for cancellation
+  // Align and add, with a near path for cancellation
   //-------------------------------------------------------------------------------------------------
 
   logic [26:0] larger_extended;
   logic [26:0] smaller_extended;
-  logic        near;
 
   assign larger_extended = {stage1_larger, 3'b000};
   assign smaller_extended = {stage1_smaller, 3'b000};
-  assign near = stage1_subtract && (stage1_difference <= 8'd1);
 
-  // Near path: shift by at most one, then count leading zeros
+  // Subtract addends whose exponents differ by at most one
   logic [26:0] near_difference;
-  logic [4:0]  near_zeros;
 
-  assign near_difference = larger_extended - (smaller_extended >> stage1_difference[0]);
+  assign near_difference = larger_extended - (smaller_extended >> stage1_shift[0]);
 
-  always_comb begin
-    near_zeros = 5'd27;
-    for (int i = 0; i < 27; i++) begin
-      if (near_difference[i])
-        near_zeros = 5'(26 - i);
-    end
-  end
-
-  // Far path: align with a sticky bit, result needs at most one bit of normalization
-  logic [4:0]  far_shift;
+  // Align the far addend with the sticky bit, so that the sum needs at most one bit of normalization
   logic [26:0] aligned;
-  logic        sticky;
   logic [27:0] far_sum;
 
-  assign far_shift = (stage1_difference > 8'd27) ? 5'd27 : stage1_difference[4:0];
-  assign aligned = smaller_extended >> far_shift;
-  assign sticky = (smaller_extended & ~(27'h7FF_FFFF << far_shift)) != 27'd0;
+  assign aligned = smaller_extended >> stage1_shift;
 
   always_comb begin
     if (stage1_subtract)
-      far_sum = {1'b0, larger_extended} - {1'b0, aligned[26:1], aligned[0] | sticky};
+      far_sum = {1'b0, larger_extended} - {1'b0, aligned[26:1], aligned[0] | stage1_sticky};
     else
-      far_sum = {1'b0, larger_extended} + {1'b0, aligned[26:1], aligned[0] | sticky};
+      far_sum = {1'b0, larger_extended} + {1'b0, aligned[26:1], aligned[0] | stage1_sticky};
   end
 
-  // Stage 2 register
+  // Register stage 2
   logic        stage2_direct;
   logic [31:0] stage2_direct_value;
   logic        stage2_sign;
   logic [7:0]  stage2_exponent;
   logic [27:0] stage2_sum;
-  logic [4:0]  stage2_zeros;
-  logic        stage2_exact_zero;
   logic [31:0] stage2_old;
   logic [2:0]  stage2_entry;
   logic [2:0]  stage2_lane;
@@ -240,9 +246,7 @@ module sau_bank_float (
     stage2_direct_value <= stage1_direct_value;
     stage2_sign <= stage1_sign;
     stage2_exponent <= stage1_exponent;
-    stage2_sum <= near ? {1'b0, near_difference} : far_sum;
-    stage2_zeros <= near ? near_zeros : {4'd0, !far_sum[26]};
-    stage2_exact_zero <= near && (near_difference == 27'd0);
+    stage2_sum <= stage1_near ? {1'b0, near_difference} : far_sum;
     stage2_old <= stage1_old;
     stage2_entry <= stage1_entry;
     stage2_lane <= stage1_lane;
@@ -252,10 +256,10 @@ module sau_bank_float (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Stage 3: normalize, round to nearest even, pack
+  // Normalize, round to nearest even and pack
   //-------------------------------------------------------------------------------------------------
 
-  // Rounding path: carry out, or at most one leading zero
+  // Round a sum with a carry out or at most one leading zero
   logic        carry;
   logic [23:0] mantissa;
   logic        guard;
@@ -275,7 +279,7 @@ module sau_bank_float (
       guard = stage2_sum[3];
       rest = stage2_sum[2:0] != 3'd0;
       round_base = {2'b00, stage2_exponent} + 10'd1;
-    end else if (stage2_zeros == 5'd0) begin
+    end else if (stage2_sum[26]) begin
       mantissa = stage2_sum[26:3];
       guard = stage2_sum[2];
       rest = stage2_sum[1:0] != 2'd0;
@@ -291,7 +295,8 @@ module sau_bank_float (
   assign rounded = {1'b0, mantissa} + {24'd0, guard && (rest || mantissa[0])};
   assign round_exponent = round_base + {9'd0, rounded[24]};
 
-  // Exact path: two or more leading zeros occur only without rounding
+  // Shift a sum with two or more leading zeros, which only cancellation gives and which is exact
+  logic [4:0]  zeros;
   logic        exact;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [26:0] shifted;
@@ -299,18 +304,28 @@ module sau_bank_float (
   logic [9:0]  exact_exponent;
   logic [9:0]  exponent;
   logic [22:0] fraction;
+  logic        exact_zero;
 
-  assign exact = !carry && (stage2_zeros >= 5'd2);
-  assign shifted = stage2_sum[26:0] << stage2_zeros;
-  assign exact_exponent = {2'b00, stage2_exponent} - {5'd0, stage2_zeros};
+  always_comb begin
+    zeros = 5'd27;
+    for (int i = 0; i < 27; i++) begin
+      if (stage2_sum[i])
+        zeros = 5'(26 - i);
+    end
+  end
+
+  assign exact = !carry && !stage2_sum[26] && !stage2_sum[25];
+  assign shifted = stage2_sum[26:0] << zeros;
+  assign exact_exponent = {2'b00, stage2_exponent} - {5'd0, zeros};
   assign exponent = exact ? exact_exponent : round_exponent;
   assign fraction = exact ? shifted[25:3] : rounded[22:0];
+  assign exact_zero = stage2_sum == 28'd0;
 
-  // Pack, with overflow to infinity and flush of results below 2^-126
+  // Pack, with overflow to infinity and results below 2^-126 flushed to zero
   always_comb begin
     if (stage2_direct)
       result_new = stage2_direct_value;
-    else if (stage2_exact_zero)
+    else if (exact_zero)
       result_new = 32'd0;
     else if (exponent[9] || (exponent == 10'd0))
       result_new = {stage2_sign, 31'd0};

@@ -92,8 +92,8 @@ module sau_bank_input (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Ready: room in the input registers, a table entry for every operation not yet decided, and a
-  // store slot for every line write that may have to wait
+  // Raise ready only with room in the input registers, a table entry for every operation not yet decided,
+  // and a store slot for every line write that may have to wait
   //-------------------------------------------------------------------------------------------------
 
   logic       input_line_write;

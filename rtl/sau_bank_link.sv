@@ -6,6 +6,7 @@ module sau_bank_link (
   input  logic         port_reset_n,
   input  logic         scan_en,
   input  logic         walk_busy,
+  input  logic         evict_possible,
   input  logic         evict_push,
   input  logic [26:0]  evict_addr,
   input  logic [31:0]  evict_mask,
@@ -35,32 +36,70 @@ module sau_bank_link (
 );
 
   //-------------------------------------------------------------------------------------------------
-  // Request queue: the port register and one skid entry
+  // Register each eviction at its decision, so that the late decision drives one valid bit and the queue
+  // below chooses between eviction and fill request from flip-flops
   //-------------------------------------------------------------------------------------------------
 
+  logic         evict_valid;
+  logic [26:0]  evict_addr_held;
+  logic [31:0]  evict_mask_held;
+  logic [255:0] evict_data_held;
   logic         skid_valid;
+  logic         evict_moves;
+  logic         evict_frees;
+  logic         evict_clk;
+
+  assign evict_moves = evict_valid && !skid_valid;
+  assign evict_frees = !evict_valid || evict_moves;
+
+  // An operation that may evict waits while the eviction register cannot move on
+  assign queue_full = evict_valid && skid_valid;
+  assign queue_empty = !evict_valid && !l2_req_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      evict_valid <= 1'b0;
+    else
+      evict_valid <= evict_push || !evict_frees;
+  end
+
+  sau_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_frees && evict_possible),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  always_ff @(posedge evict_clk) begin
+    evict_addr_held <= evict_addr;
+    evict_mask_held <= evict_mask;
+    evict_data_held <= evict_data;
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // Queue requests in the port register and one skid entry
+  //-------------------------------------------------------------------------------------------------
+
   logic         skid_write;
   logic [26:0]  skid_addr;
   logic [31:0]  skid_mask;
   logic [255:0] skid_data;
 
-  // Evictions go first; a fill request waits for a cycle without one
+  // Send evictions first, and a fill request in a cycle without one
   logic         push;
   logic         push_write;
   logic [26:0]  push_addr;
   logic [31:0]  push_mask;
   logic [255:0] push_data;
 
-  assign queue_full = l2_req_valid && skid_valid;
-  assign queue_empty = !l2_req_valid && !skid_valid;
-  assign fill_ack = fill_valid && !queue_full && !evict_push;
-  assign push = evict_push || fill_ack;
-  assign push_write = evict_push;
-  assign push_addr = evict_push ? evict_addr : fill_line;
-  assign push_mask = evict_push ? evict_mask : 32'd0;
-  assign push_data = evict_push ? evict_data : {252'd0, fill_id};
+  assign fill_ack = fill_valid && !skid_valid && !evict_valid;
+  assign push = evict_moves || fill_ack;
+  assign push_write = evict_valid;
+  assign push_addr = evict_valid ? evict_addr_held : fill_line;
+  assign push_mask = evict_valid ? evict_mask_held : 32'd0;
+  assign push_data = evict_valid ? evict_data_held : {252'd0, fill_id};
 
-  // Move up after each transfer
+  // Move the skid entry up after each transfer; it is only ever full behind a full port register
   logic port_keep;
   logic port_from_skid;
   logic port_from_push;
@@ -117,7 +156,7 @@ module sau_bank_link (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Response buffer: a head register that the lookup reads directly, and one entry behind it
+  // Buffer responses in a head register, which the lookup reads directly, and one entry behind it
   //-------------------------------------------------------------------------------------------------
 
   logic         tail_valid;

@@ -1,4 +1,4 @@
-// Bank lookup: macro reads, tag compare and the decision of each operation
+// Bank lookup
 
 module sau_bank_lookup (
   input  logic         clk,
@@ -85,6 +85,7 @@ module sau_bank_lookup (
   output logic         rearm,
   output logic         retire,
   output logic [3:0]   decision_id,
+  output logic         evict_possible,
   output logic         evict_push,
   output logic [26:0]  evict_addr,
   output logic [31:0]  evict_mask,
@@ -104,7 +105,7 @@ module sau_bank_lookup (
   localparam logic [1:0] KIND_FLOAT = 2'd2;
 
   //-------------------------------------------------------------------------------------------------
-  // Issue into the read stage: fills and replays before the walk and new operations
+  // Issue into the read stage, fills and replays before the walk and new operations
   //-------------------------------------------------------------------------------------------------
 
   logic         read_go;
@@ -123,6 +124,7 @@ module sau_bank_lookup (
 
   logic [1:0]   next_source;
   logic [29:0]  next_addr;
+  logic [6:0]   next_index;
 
   always_comb begin
     if (pick_issue)
@@ -134,10 +136,11 @@ module sau_bank_lookup (
   end
 
   assign next_addr = pick_valid ? pick_addr : walk_request ? {18'd0, walk_index, 5'd0} : input_addr;
+  assign next_index = next_addr[11:5];
 
   // Read again while the operation waits, so that the forwards below stay exact
   assign read_enable = read_load || (read_valid && !read_go);
-  assign read_address = read_free ? next_addr[11:5] : read_index;
+  assign read_address = read_free ? next_index : read_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -169,25 +172,29 @@ module sau_bank_lookup (
   end
 
   // Compare the index about to be read with the index of every forward source as it will be in the next
-  // cycle, so that each forward select there is the AND of two flip-flops
-  logic same_read;
-  logic same_tag_write;
-  logic same_execute;
-  logic same_float1;
-  logic same_write_source;
-  logic same_write;
+  // cycle, so that each forward select there is the AND of two flip-flops. The wait decides last between the
+  // next operation and the one held.
+  logic       same_read;
+  logic       same_tag_write;
+  logic       same_execute;
+  logic       same_float1;
+  logic       same_write_source;
+  logic       same_write;
+  logic [6:0] write_source;
+
+  assign write_source = float_valid[2] ? float_index[2] : execute_index;
 
   always_ff @(posedge clk) begin
-    same_read <= read_address == read_index;
-    same_tag_write <= read_address == tag_write_index;
-    same_execute <= read_address == execute_index;
-    same_float1 <= read_address == float_index[1];
-    same_write_source <= read_address == (float_valid[2] ? float_index[2] : execute_index);
-    same_write <= read_address == write_index;
+    same_read <= !read_free || (next_index == read_index);
+    same_tag_write <= read_free ? (next_index == tag_write_index) : (read_index == tag_write_index);
+    same_execute <= read_free ? (next_index == execute_index) : (read_index == execute_index);
+    same_float1 <= read_free ? (next_index == float_index[1]) : (read_index == float_index[1]);
+    same_write_source <= read_free ? (next_index == write_source) : (read_index == write_source);
+    same_write <= read_free ? (next_index == write_index) : (read_index == write_index);
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Operation in the read stage
+  // Decode the operation in the read stage
   //-------------------------------------------------------------------------------------------------
 
   logic [2:0]   read_word;
@@ -221,7 +228,7 @@ module sau_bank_lookup (
   assign blocked = from_new && index_busy;
 
   //-------------------------------------------------------------------------------------------------
-  // Tag state, with the two tag writes not yet visible in the macro read
+  // Forward the two tag writes not yet visible in the macro read
   //-------------------------------------------------------------------------------------------------
 
   logic         tag_landed_valid;
@@ -252,7 +259,7 @@ module sau_bank_lookup (
   assign state_low = state[53:52];
 
   //-------------------------------------------------------------------------------------------------
-  // Line bytes, with the writes of older operations not yet visible in the macro read
+  // Forward the line bytes of older writes not yet visible in the macro read
   //-------------------------------------------------------------------------------------------------
 
   logic         execute_hit;
@@ -285,7 +292,7 @@ module sau_bank_lookup (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Hit, miss and allocation
+  // Find hit, miss and allocation
   //-------------------------------------------------------------------------------------------------
 
   logic         line_match;
@@ -304,8 +311,8 @@ module sau_bank_lookup (
   assign allocate = !blocked && !line_match && (read_line_write || atomic_miss);
 
   //-------------------------------------------------------------------------------------------------
-  // Waits: float results, the reservation of their write slot, an integer result that an eviction
-  // needs, and room in the L2 request queue
+  // Wait for a float result, the reservation of its write slot, an integer result that an eviction needs,
+  // or room in the L2 request queue
   //-------------------------------------------------------------------------------------------------
 
   logic [2:0]   float_here;
@@ -347,12 +354,13 @@ module sau_bank_lookup (
 
   assign may_evict = from_walk || read_line_write || (read_atomic && !from_fill);
   assign queue_wait = queue_full && may_evict;
+  assign evict_possible = read_valid && may_evict;
 
   assign stall = float_wait || reserve_wait || integer_wait || queue_wait;
   assign read_go = read_valid && !stall;
 
   //-------------------------------------------------------------------------------------------------
-  // Decision
+  // Decide
   //-------------------------------------------------------------------------------------------------
 
   // Execute a line write or an atomic whose word is valid
@@ -371,7 +379,7 @@ module sau_bank_lookup (
       decide_write_mask = floating ? 32'd0 : word_mask;
   end
 
-  // Wait in the table: behind the index, or for a fill
+  // Wait in the table behind the index, or for a fill
   assign insert = read_go && from_new && (blocked || atomic_miss);
   assign insert_need_fill = atomic_miss;
   assign rearm = read_go && from_replay && atomic_miss;
@@ -385,7 +393,7 @@ module sau_bank_lookup (
   assign evict_data = view;
 
   //-------------------------------------------------------------------------------------------------
-  // Tag write, visible in the macro two edges after the decision
+  // Write the tag, visible in the macro two edges after the decision
   //-------------------------------------------------------------------------------------------------
 
   logic         tag_write_next;

@@ -1,4 +1,4 @@
-// Bank hazard table and store-data buffer
+// Bank hazard table
 
 module sau_bank_table (
   input  logic         clk,
@@ -74,7 +74,7 @@ module sau_bank_table (
   logic [31:0]        store_mask [2];
 
   //-------------------------------------------------------------------------------------------------
-  // Index match and chain tail
+  // Match the index and find the tail of its chain
   //-------------------------------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] match;
@@ -92,7 +92,7 @@ module sau_bank_table (
   assign index_busy = match != '0;
 
   //-------------------------------------------------------------------------------------------------
-  // Free entry and free store slot
+  // Find a free entry and a free store slot
   //-------------------------------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] free_onehot;
@@ -115,17 +115,19 @@ module sau_bank_table (
   assign store_id = store_valid[0];
   assign store_onehot = store_valid[0] ? 2'b10 : 2'b01;
 
-  always_comb begin
-    free_count = 5'd0;
-    for (int k = 0; k < ENTRIES; k++)
-      free_count = free_count + {4'd0, !valid[k]};
+  // Count free entries in a register, so that the input credit starts from a flip-flop
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      free_count <= 5'(ENTRIES);
+    else
+      free_count <= free_count - {4'd0, insert} + {4'd0, retire};
   end
 
   assign store_free_count = {1'b0, !store_valid[0]} + {1'b0, !store_valid[1]};
   assign empty = valid == '0;
 
   //-------------------------------------------------------------------------------------------------
-  // Replay pick: a returned fill first, then the lowest entry ready to replay
+  // Pick a returned fill first, then the lowest entry ready to replay
   //-------------------------------------------------------------------------------------------------
 
   logic               fill_ready;
@@ -191,7 +193,7 @@ module sau_bank_table (
   assign pick_mask = store_mask[pick_store];
 
   //-------------------------------------------------------------------------------------------------
-  // Fill requests: the lowest entry that still has to send one
+  // Send the fill request of the lowest entry that still has one
   //-------------------------------------------------------------------------------------------------
 
   always_comb begin
@@ -206,7 +208,7 @@ module sau_bank_table (
   assign fill_line = hazard_addr[fill_id][29:3];
 
   //-------------------------------------------------------------------------------------------------
-  // Entry state updates
+  // Update the entry state
   //-------------------------------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -261,16 +263,16 @@ module sau_bank_table (
     end
   end
 
-  // The entry ahead needs no reset, since behind qualifies it
+  // Load the free entry's pointer every cycle, as its payload; it needs no reset, since behind qualifies it
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (insert && (free_id == 4'(k)))
+      if (free_onehot[k])
         ahead[k] <= tail_id;
     end
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Entry payload, loaded into the free entry while the read stage holds a new operation that may wait
+  // Load the free entry while the read stage holds a new operation that may wait
   //-------------------------------------------------------------------------------------------------
 
   logic may_wait;
@@ -314,7 +316,7 @@ module sau_bank_table (
   end
 
   //-------------------------------------------------------------------------------------------------
-  // Store-data buffer: a slot is taken by a waiting line write and freed when it replays
+  // Hold the data of a waiting line write until its replay issues
   //-------------------------------------------------------------------------------------------------
 
   logic store_take;
