@@ -24,14 +24,14 @@ First review
        behind a store fails the same way.
      - serious
      - Atomics and FLUSH wait at the crossbar until every older store has left the pack and the merge.
-     - TESTS-DR1
+     - ``test=order`` (a store then an atomic or FLUSH behind a full pack)
    * - DR-2
      - An IADD on line A misses and waits for its fill. A STORE to line B on the same index evicts and allocates B,
        and the fill of A lands under B's bytes. A later atomic on B returns A's data.
      - serious
      - The hazard table matches on the line index. FLUSH starts its walk only when the table and pipeline are
        empty. An atomic miss with a dirty victim evicts first.
-     - TESTS-DR2
+     - ``test=hazard`` (four surfaces on one index with slow fills), ``bank:hazards``, ``bank:table``
    * - DR-3
      - Two lanes of one XCHG on a word of an absent line. Lane 1 is checked before lane 0's miss is recorded, so
        both send fills, and if lane 1's fill returns first the word ends with lane 0's value.
@@ -39,53 +39,53 @@ First review
      - Each operation is compared with the older operations ahead of the table insert and the tag write. A
        younger operation behind an older miss waits behind it, and one behind an older allocation takes the new
        tag state by a forward.
-     - TESTS-DR3
+     - ``test=order``, ``test=hazard``, ``bank:hazards`` (same-word lanes and same-line misses, fills newest first)
    * - DR-4
      - ``xb_ready`` is registered, so operations still arrive after the 16th entry is taken. The 17th stalls with
        no free entry and blocks the replay that would free one.
      - serious
      - ``xb_ready`` falls while the free entries are no more than the operations that can still arrive, and
        replays have priority at the macro reads.
-     - TESTS-DR4
+     - ``test=hazard`` (24 misses, fills held 600 cycles), ``bank:table``, and the bank pipeline model's liveness check (``make model``)
    * - DR-5
      - A FADD at cycle t and an IADD on another word at t+2 reach the return port and the macro write port in the
        same cycle, so one lane is lost and the returns stop.
      - serious
      - A three-bit reservation register marks float completion slots, and an operation whose slot is taken waits.
        An atomic on a word with a float in flight waits for the float result.
-     - TESTS-DR5
+     - ``test=order``, ``bank:hazards`` (FADD and IADD at every spacing, on shared and other words)
    * - DR-6
      - Fill 0 is outstanding when ``rst_n`` is asserted. After reset a new miss takes entry 0, the stale fill 0
        returns and is merged into the new line.
      - serious
      - The L2 end of every link is reset with ``rst_n``, as the integration notes require, and a response naming an
        entry that waits for no fill is dropped.
-     - TESTS-DR6
+     - ``test=reset``, ``bank:reset``, ``bank:midreset``, and the L2 link model (``make model``)
    * - DR-7
      - With the bank chosen by ``addr[6:5]``, an 8-lane store of one column at a pitch that is a multiple of four
        lines puts all eight lines in one bank and takes 8 cycles.
      - serious
      - The bank is a hash of the address bits above the line offset (see R2-5 for the final hash).
-     - TESTS-DR7
+     - ``test=workload`` (columns at a 4 KB pitch) and the model's self-test of the hash table
    * - DR-8
      - Hazard entries that hold whole line writes and two-entry skid buffers on 256-bit paths need about 2,500 um2
        of flip-flops, 74% of the planned bank's free core.
      - serious
      - Entries hold control and operands only, waiting store data sits in a two-entry buffer, wide interfaces use
        credits or one skid entry, and the bank outline is derived from its first synthesis.
-     - TESTS-DR8
+     - The first synthesis of the bank (6,166 flip-flops, 3,200 um2) and its placement at 53.4%, in ``runs/``
    * - DR-9
      - About 1,350 pack pins on a 27 um edge, and 2,320 L2 port registers in a 3 um strip, do not fit.
      - serious
      - The pack's ports are on one long edge facing the crossbar, the pack carries texel data only, and the banks'
        own ``l2_`` registers serve as the top's L2 port registers.
-     - TESTS-DR9
+     - ``scripts/check_floorplan.tcl`` in CI (pin sides and layers of every level), and the placement of every level
    * - DR-10
      - Each bank has at least 6,880 flip-flops and the top's own logic at least 9,280, so two chains each exceed
        3,000 flip-flops.
      - minor
      - 18 chains, three a bank, two for the pack and four for the top's own logic, set again from synthesis.
-     - TESTS-DR10
+     - Open. Chain lengths come from the flow at placement, and the scan shift simulation through all 18 chains is not written yet.
 
 Second review
 -------------
@@ -105,35 +105,35 @@ Second review
      - serious
      - A line write to a word with a float atomic in flight, and an eviction of its line, wait for the float
        result, as atomics already did.
-     - TESTS-R21
+     - ``test=order`` (a store behind two backed-up FADD requests), ``bank:hazards`` (a line write behind 16 FADDs), and the bank pipeline model
    * - R2-2
      - Rows 0 and 5 of a 4,096-wide R32 column fall in one bank on one index in consecutive cycles. Row 5 evicts
        row 0's freshly allocated line with the macro's old bytes, and row 0's texel is lost.
      - serious
      - An eviction takes the bytes of every older line write or integer atomic on its line that is not yet in the
        data macros.
-     - TESTS-R22
+     - ``test=order`` (an eviction directly behind a write), ``bank:hazards``, and the bank pipeline model
    * - R2-3
      - The hardened bank has no bank number, so a FLUSH of lines 0x00 and 0x20 (banks 0 and 1, same index and tag)
        cannot rebuild ``addr[6:5]``, and three banks write back to wrong addresses.
      - serious
      - The tag macro keeps ``addr[6:5]`` of each line, and evictions use it.
-     - TESTS-R23
+     - ``test=order`` (lines that differ only in ``a[6:5]``), the link check of every top-level run, ``bank:hazards``
    * - R2-4
      - Fill requests carried no entry number, yet responses must return one in ``rsp_id``.
      - serious
      - A fill request carries its entry in ``l2_B_req_data[3:0]``, which the L2 returns in ``l2_B_rsp_id``.
-     - TESTS-R24
+     - Every run of both testbenches (the L2 models return ``l2_B_req_data[3:0]``), ``test=hazard`` (fills newest first)
    * - R2-5
      - With the bank chosen by the exclusive-or of the 2-bit fields of ``addr[20:5]``, every row of a column of a
        1,920-wide R32 image falls in bank 0.
      - serious
      - A new exclusive-or hash, chosen by search over columns at common widths and power-of-two pitches.
-     - TESTS-R25
+     - ``test=workload`` (columns at 1,280 to 3,840 texels) and the model's self-test of the hash table. Still open in part: no hash spreads every column evenly, and the worst columns need 2.07 cycles a store.
    * - R2-6
      - About 3,060 north-south wires must pass below the crossbar band in a 25 um spine that has about 1,600
        tracks.
      - serious
      - The crossbar band lies between ``u_bank1`` and ``u_bank2``, the request and return pins sit beside it,
        the pack's ports reach it on M7 over the upper banks, and the spine is widened.
-     - TESTS-R26
+     - ``doc/floorplan.rst`` and ``scripts/check_floorplan.tcl``. Open until the top is routed, since only the top's global route can show the spine's congestion.

@@ -174,8 +174,9 @@ Scan
 ----
 
 ``scan_en`` selects scan shift. In ``func`` mode it must be low. Chains are stitched by the flow after synthesis,
-so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused. Chains 0 to 3 belong to the top's own logic,
-chains 4 and 5 to ``u_pack`` and chains 6 to 17 to ``u_bank0`` to ``u_bank3``, three each.
+so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused. Chains 0 to 3 hold top flip-flops only, chains
+4 and 5 pass through ``u_pack`` and chains 6 to 17 through ``u_bank0`` to ``u_bank3``, three each, each after a
+segment of top flip-flops.
 
 Partition ports
 ---------------
@@ -193,7 +194,8 @@ Port                 Dir   Bits   Description
 ``xb_ready``         out   1      The bank accepts an operation at this edge if valid
 ``xb_op``            in    4      0 line write, 2 FLUSH, 3 to 15 the atomic's code
 ``xb_addr``          in    30     Byte address bits 31:2; bits 4:2 are zero for a line write
-``xb_data``          in    256    Line write data; for an atomic, operand in 31:0 and compare in 63:32
+``xb_data``          in    256    Line write data, defined only under ``xb_mask``; for an atomic, operand in
+                                  31:0 and compare in 63:32, and the bits above are undefined
 ``xb_mask``          in    32     Byte mask of a line write, zero otherwise
 ``xb_entry``         in    3      Return collector entry of an atomic or FLUSH
 ``xb_lane``          in    3      Lane of an atomic

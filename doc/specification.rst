@@ -30,13 +30,18 @@ must work in any of the four places.
 Data flow
 ---------
 
-A request is registered at the west edge and its descriptor is read from ``u_desc`` in the next cycle. Address
-generation then computes the eight byte addresses and bounds. Stores go through the pack, ``LANES`` texels per
-cycle, while the top keeps each texel's byte address and lane in an in-order FIFO beside the pack. The merge stage
-joins the pack's output texels that fall in one 32-byte line into one line write with a 32-bit byte mask, and the
-crossbar sends each line write to the queue of its bank. Atomics skip the pack and go to the crossbar eight lanes
-at a time, one queue entry per lane. Each bank queue feeds its bank one operation per cycle. Results come back on
-the banks' ``rt_`` ports into the return collector, which returns them in request order.
+A request is registered at the west edge, and its descriptor is read from ``u_desc`` at the same edge, addressed
+by ``req_desc`` from the port. A CONFIG writes ``u_desc`` at its own accepting edge, so a request in the next cycle
+reads the new entry without a forward. Address generation then takes two cycles for the eight byte addresses,
+bounds and banks. The request is split into two groups of ``LANES`` lanes, and the upper group waits in a holding
+register so that the request register is free after one cycle. Stores go through the pack, one group a cycle,
+while the top keeps each texel's byte address and lane in an in-order FIFO beside the pack. The merge stage joins
+the texels of one group that fall in one 16-byte half of a line into one line write with a 32-bit byte mask
+(where two texels share bytes, the higher lane wins), and the crossbar sends each line write to the queue of its
+bank. Atomics skip the pack and go to the crossbar, one queue entry per lane. Each bank queue has ten entries,
+takes up to three entries a cycle and feeds its bank one operation a cycle. Results come back on the banks' ``rt_``
+ports into the return collector, which has eight entries allocated in request order and returns them in that
+order.
 
 An atomic or a FLUSH waits at the crossbar until every older store has left the pack and the merge stage, because
 stores take the longer path. A FLUSH holds the request input until its response has left.
@@ -199,10 +204,10 @@ after which ``ret_valid`` is high.
 ===== ======== ==============================================================
 Edge  Level    Step
 ===== ======== ==============================================================
-1     top      Request register
-2     top      Descriptor read
-3     top      Address generation and bounds, eight lanes
-4     top      Crossbar into the bank's queue
+1     top      Request register and descriptor read
+2     top      Bounds of the eight lanes, partial byte addresses
+3     top      Byte addresses, banks and half-line grouping
+4     top      Crossbar into the bank's queue, whose output drives ``xb_``
 5     bank     Input register
 6     bank     Hazard check, tag and data macro reads
 7     bank     Tag compare, word select, operand register
@@ -253,8 +258,10 @@ flip-flop is a mux-D scan flip-flop with a synchronous reset, since the kit's sc
 reset. Registers that hold only data have no reset. Clock gates are ICG cells behind ``sau_clock_gate``, with the
 test enable on ``scan_en``, and gate every register group of 16 bits or more that has a load enable.
 
-The top has 18 scan chains: four for its own logic, two for the pack and three for each bank. No chain holds more
-than 3,000 flip-flops.
+The top has 18 scan chains, two through the pack and three through each bank. The top's own flip-flops are too
+many for four chains of at most 3,000, so chains 0 to 3 hold only top flip-flops and each of chains 4 to 17 starts
+with a segment of top flip-flops ahead of its partition's chain. The flow balances the chains from the
+flip-flop counts at placement.
 
 Power
 -----

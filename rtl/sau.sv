@@ -66,7 +66,7 @@ module sau (
 
   // Lanes of sau_pack, which keeps its default
   localparam int LANES = 4;
-  localparam int DEPTH = 9;
+  localparam int DEPTH = 10;
   localparam int PORTS = 3;
 
   assign scan_out[3:0] = 4'd0;
@@ -208,6 +208,7 @@ module sau (
   logic [3:0]              issue_format;
   logic [7:0]              issue_live;
   logic [LANES-1:0]        load_live;
+  logic [LANES-1:0][2:0]   load_rank;
   logic [LANES-1:0][29:0]  issue_address;
   logic [LANES-1:0][1:0]   issue_bank;
   logic [LANES-1:0]        issue_leader;
@@ -233,6 +234,7 @@ module sau (
     .in_word       (desc_word),
     .in_data       (desc_data),
     .group_live    (load_live),
+    .group_rank    (load_rank),
     .valid         (issue_valid),
     .upper         (issue_upper),
     .op            (issue_op),
@@ -258,7 +260,7 @@ module sau (
   logic queues_open;
   logic collector_room_next;
   logic fifo_busy_next;
-  logic [3:0][4:0] queue_count_next;
+  logic [3:0] queue_open;
 
   assign issue_free = !issue_valid || issue_done;
   assign desc_take = !desc_valid || issue_free;
@@ -269,13 +271,7 @@ module sau (
   // the held upper group gone and the descriptor stage free; a full descriptor stage frees only when the
   // issue stage is sure to drain, as for a short atomic when the collector, the pack path and every queue have
   // room.
-  always_comb begin
-    queues_open = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      if (queue_count_next[b] > 5'(DEPTH - 2)) queues_open = 1'b0;
-    end
-  end
-
+  assign queues_open = &queue_open;
   assign issue_next = (issue_valid && !issue_done) || desc_advance;
   assign issue_sure = desc_advance && desc_simple && collector_room_next && !fifo_busy_next && queues_open;
   assign request_advance_next = !second_next && (!desc_valid_next || !issue_next || issue_sure);
@@ -284,13 +280,15 @@ module sau (
   // Issue stage
   //-------------------------------------------------------------------------------------------------
 
-  logic [3:0][4:0]             queue_count;
+  logic [3:0][4:0]             queue_space;
   logic [3:0]                  queue_pop;
   logic [3:0][1:0]             tail_phase;
   logic                        fifo_busy;
   logic                        collector_room;
   logic [2:0]                  collector_entry;
   logic                        send;
+  logic                        pack_send;
+  logic [LANES-1:0]            pack_lane;
   logic [LANES-1:0]            send_lane;
   logic [1:0]                  send_size;
   logic [LANES-1:0][1:0]       send_word;
@@ -299,7 +297,12 @@ module sau (
   logic [LANES-1:0][3:0]       send_mask;
   logic [LANES-1:0][2:0]       issue_rank;
   logic [3:0][1:0]             claim;
+  logic [3:0][1:0]             issue_insert;
+  logic [3:0][1:0]             queue_insert;
+  logic [3:0][1:0]             store_need;
   logic [LANES-1:0]            atomic_go;
+  logic [LANES-1:0][2:0]       atomic_rank;
+  logic                        atomic_issue;
   logic [LANES-1:0][2:0]       atomic_lane;
   logic [2:0]                  atomic_entry;
   logic                        flush_go;
@@ -310,13 +313,13 @@ module sau (
 
   sau_issue #(
     .LANES (LANES),
-    .DEPTH (DEPTH),
     .PORTS (PORTS)
   ) u_issue (
     .clk             (clk),
     .reset_n         (reset_n),
     .load            (desc_advance),
     .load_live       (load_live),
+    .load_rank       (load_rank),
     .load_first      (desc_first),
     .valid           (issue_valid),
     .upper           (issue_upper),
@@ -329,13 +332,15 @@ module sau (
     .leader          (issue_leader),
     .member          (issue_member),
     .kill            (issue_kill),
-    .queue_count     (queue_count),
+    .queue_space     (queue_space),
     .queue_pop       (queue_pop),
     .fifo_busy       (fifo_busy),
     .collector_room  (collector_room),
     .collector_entry (collector_entry),
     .done            (issue_done),
     .send            (send),
+    .pack_send       (pack_send),
+    .pack_lane       (pack_lane),
     .send_lane       (send_lane),
     .send_size       (send_size),
     .send_word       (send_word),
@@ -344,7 +349,10 @@ module sau (
     .send_mask       (send_mask),
     .rank            (issue_rank),
     .claim           (claim),
+    .insert          (issue_insert),
     .atomic_go       (atomic_go),
+    .atomic_rank     (atomic_rank),
+    .atomic_issue    (atomic_issue),
     .atomic_lane     (atomic_lane),
     .atomic_entry    (atomic_entry),
     .flush_go        (flush_go),
@@ -375,9 +383,9 @@ module sau (
   sau_pack u_pack (
     .clk               (clk),
     .rst_n             (reset_n),
-    .pk_in_valid       (send),
+    .pk_in_valid       (pack_send),
     .pk_in_format      (issue_format),
-    .pk_in_lane_valid  (send_lane),
+    .pk_in_lane_valid  (pack_lane),
     .pk_in_texel       (issue_data),
     .pk_out_valid      (pack_valid),
     .pk_out_lane_valid (pack_lane_valid),
@@ -387,12 +395,11 @@ module sau (
     .scan_out          (scan_out[5:4])
   );
 
-  // Check that every group returns from the pack four cycles after it entered
+  // Check that every group sent returns from the pack four cycles later
   // The pack registers its reset once more, so the check starts once the banks' walk has ended.
   always_ff @(posedge clk) begin
     if (reset_n && walk_done) begin
-      assert (pack_valid == store_valid);
-      assert (!store_valid || (pack_lane_valid == store_lane));
+      assert (!store_valid || (pack_valid && ((pack_lane_valid & store_lane) == store_lane)));
     end
   end
 
@@ -412,6 +419,7 @@ module sau (
     .push_bank   (issue_bank),
     .push_rank   (issue_rank),
     .push_mask   (send_mask),
+    .push_need   (claim),
     .busy        (fifo_busy),
     .busy_next   (fifo_busy_next),
     .out_valid   (store_valid),
@@ -423,7 +431,8 @@ module sau (
     .out_key     (store_key),
     .out_bank    (store_bank),
     .out_rank    (store_rank),
-    .out_mask    (store_mask)
+    .out_mask    (store_mask),
+    .out_need    (store_need)
   );
 
   //-------------------------------------------------------------------------------------------------
@@ -452,11 +461,12 @@ module sau (
     .store_rank     (store_rank),
     .store_mask     (store_mask),
     .atomic_go      (atomic_go),
+    .atomic_issue   (atomic_issue),
     .atomic_slot    (issue_data),
     .atomic_address (issue_address),
     .atomic_lane    (atomic_lane),
     .atomic_bank    (issue_bank),
-    .atomic_rank    (issue_rank),
+    .atomic_rank    (atomic_rank),
     .atomic_op      (issue_op),
     .atomic_entry   (atomic_entry),
     .flush_go       (flush_go),
@@ -476,6 +486,9 @@ module sau (
   logic [3:0][2:0]   xb_entry;
   logic [3:0][2:0]   xb_lane;
 
+  // Count the entries written into each queue: a store group leaving the pack, or the issue stage's atomics
+  assign queue_insert = store_valid ? store_need : issue_insert;
+
   for (genvar b = 0; b < 4; b++) begin : g_queue
     sau_queue #(
       .DEPTH (DEPTH),
@@ -485,14 +498,15 @@ module sau (
       .reset_n     (reset_n),
       .scan_en     (scan_en),
       .claim       (claim[b]),
+      .inserts     (queue_insert[b]),
       .in_valid    (in_valid[b]),
       .in_op       (in_op[b]),
       .in_address  (in_address[b]),
       .in_mask     (in_mask[b]),
       .in_data     (in_data[b]),
       .tail_phase  (tail_phase[b]),
-      .count       (queue_count[b]),
-      .count_next  (queue_count_next[b]),
+      .space       (queue_space[b]),
+      .open_next   (queue_open[b]),
       .pop         (queue_pop[b]),
       .xb_valid    (xb_valid[b]),
       .xb_ready    (xb_ready[b]),

@@ -37,7 +37,7 @@ module sau_collector (
   assign entry = head + 3'(used);
   assign room = (used != 4'd8);
   assign used_next = used + 4'(allocate) - 4'(retire);
-  assign room_next = (used_next != 4'd8);
+  assign room_next = allocate ? ((used - 4'(retire)) < 4'd7) : ((used - 4'(retire)) < 4'd8);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -59,7 +59,10 @@ module sau_collector (
   logic [7:0][3:0] flushed;
 
   for (genvar e = 0; e < 8; e++) begin : g_record
-    logic record_clk;
+    logic       record_clk;
+    logic [9:0] record_tag;
+    logic [7:0] record_mask;
+    logic       record_flush;
 
     sau_clock_gate u_record_gate (
       .clk         (clk),
@@ -67,10 +70,6 @@ module sau_collector (
       .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
-
-    logic [9:0] record_tag;
-    logic [7:0] record_mask;
-    logic       record_flush;
 
     always_ff @(posedge record_clk) begin
       record_tag <= allocate_tag;
@@ -84,21 +83,32 @@ module sau_collector (
   end
 
   // Mark the lanes and FLUSH reports as the banks return them
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      done <= '0;
-      flushed <= '0;
-    end else begin
-      for (int e = 0; e < 8; e++) begin
-        if (allocate && (entry == 3'(e))) begin
-          done[e] <= ~allocate_mask;
-          flushed[e] <= {4{!allocate_flush}};
-        end else begin
-          for (int b = 0; b < 4; b++) begin
-            if (rt_valid[b] && (rt_entry[b] == 3'(e))) done[e][rt_lane[b]] <= 1'b1;
-            if (rt_flush[b] && (rt_entry[b] == 3'(e))) flushed[e][b] <= 1'b1;
-          end
-        end
+  for (genvar e = 0; e < 8; e++) begin : g_state
+    logic       claimed;
+    logic [7:0] lane_done;
+    logic [3:0] bank_done;
+
+    assign claimed = allocate && (entry == 3'(e));
+
+    always_comb begin
+      lane_done = 8'd0;
+      bank_done = 4'd0;
+      for (int b = 0; b < 4; b++) begin
+        if (rt_valid[b] && (rt_entry[b] == 3'(e))) lane_done = lane_done | (8'd1 << rt_lane[b]);
+        if (rt_flush[b] && (rt_entry[b] == 3'(e))) bank_done[b] = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        done[e] <= 8'd0;
+        flushed[e] <= 4'd0;
+      end else if (claimed) begin
+        done[e] <= ~allocate_mask;
+        flushed[e] <= {4{!allocate_flush}};
+      end else begin
+        done[e] <= done[e] | lane_done;
+        flushed[e] <= flushed[e] | bank_done;
       end
     end
   end
@@ -111,6 +121,7 @@ module sau_collector (
       logic [3:0]  hit;
       logic [31:0] value;
       logic        word_clk;
+      logic [31:0] stored;
 
       always_comb begin
         value = 32'd0;
@@ -126,8 +137,6 @@ module sau_collector (
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
-
-      logic [31:0] stored;
 
       always_ff @(posedge word_clk) begin
         stored <= value;
@@ -164,6 +173,14 @@ module sau_collector (
   );
 
   // Select the head entry; lanes that did not execute return zero
+  logic [7:0][255:0] entry_word;
+
+  for (genvar e = 0; e < 8; e++) begin : g_head
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+      assign entry_word[e][32 * l +: 32] = (head_select[e] && mask[e][l]) ? word[e][l] : 32'd0;
+    end
+  end
+
   always_comb begin
     head_tag = 10'd0;
     head_mask = 8'd0;
@@ -175,9 +192,7 @@ module sau_collector (
         head_mask = head_mask | mask[e];
         head_flush = head_flush | flush[e];
       end
-      for (int l = 0; l < 8; l++) begin
-        if (head_select[e] && mask[e][l]) head_word[32 * l +: 32] = head_word[32 * l +: 32] | word[e][l];
-      end
+      head_word = head_word | entry_word[e];
     end
   end
 

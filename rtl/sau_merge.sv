@@ -16,6 +16,7 @@ module sau_merge #(
   input  logic [LANES-1:0][2:0]    store_rank,
   input  logic [LANES-1:0][3:0]    store_mask,
   input  logic [LANES-1:0]         atomic_go,
+  input  logic                     atomic_issue,
   input  logic [LANES-1:0][127:0]  atomic_slot,
   input  logic [LANES-1:0][29:0]   atomic_address,
   input  logic [LANES-1:0][2:0]    atomic_lane,
@@ -37,38 +38,42 @@ module sau_merge #(
   // texel the whole half. Word w therefore takes texel word w, w modulo 2 or 0.
   logic [LANES-1:0][127:0] placed;
 
-  always_comb begin
-    for (int s = 0; s < LANES; s++) begin
-      logic       present;
-      logic [3:0] whole;
-      logic [3:0] pair;
-      logic [3:0] single;
+  for (genvar s = 0; s < LANES; s++) begin : g_place
+    logic         present;
+    logic [1:0]   word;
+    logic [127:0] texel;
+    logic [3:0]   whole;
+    logic [3:0]   pair;
+    logic [3:0]   single;
 
-      present = store_valid && store_lane[s];
+    assign present = store_valid && store_lane[s];
+    assign word = store_word[s];
+    assign texel = pack_data[128 * s +: 128];
+
+    always_comb begin
       for (int w = 0; w < 4; w++) begin
         whole[w] = present && (store_size == 2'd2);
-        pair[w] = present && (store_size == 2'd1) && (store_word[s][1] == w[1]);
-        single[w] = present && (store_size == 2'd0) && (store_word[s] == w[1:0]);
+        pair[w] = present && (store_size == 2'd1) && (word[1] == 1'(w / 2));
+        single[w] = present && (store_size == 2'd0) && (word == 2'(w));
       end
-      placed[s][31:0] = (whole[0] || pair[0] || single[0]) ? pack_data[128 * s +: 32] : 32'd0;
-      placed[s][63:32] = ((whole[1] || pair[1]) ? pack_data[128 * s + 32 +: 32] : 32'd0) |
-                         (single[1] ? pack_data[128 * s +: 32] : 32'd0);
-      placed[s][95:64] = (whole[2] ? pack_data[128 * s + 64 +: 32] : 32'd0) |
-                         ((pair[2] || single[2]) ? pack_data[128 * s +: 32] : 32'd0);
-      placed[s][127:96] = (whole[3] ? pack_data[128 * s + 96 +: 32] : 32'd0) |
-                          (pair[3] ? pack_data[128 * s + 32 +: 32] : 32'd0) |
-                          (single[3] ? pack_data[128 * s +: 32] : 32'd0);
     end
+
+    assign placed[s] = {((whole[3] ? texel[127:96] : 32'd0) | (pair[3] ? texel[63:32] : 32'd0) |
+                         (single[3] ? texel[31:0] : 32'd0)),
+                        ((whole[2] ? texel[95:64] : 32'd0) | ((pair[2] || single[2]) ? texel[31:0] : 32'd0)),
+                        (((whole[1] || pair[1]) ? texel[63:32] : 32'd0) | (single[1] ? texel[31:0] : 32'd0)),
+                        ((whole[0] || pair[0] || single[0]) ? texel[31:0] : 32'd0)};
   end
 
   // Put store and atomic data on one bus a slot; only one of them is ever active
   // An atomic entry carries its collector entry and lane above its operand and compare value.
   logic [LANES-1:0][127:0] slot_data;
 
-  always_comb begin
-    for (int s = 0; s < LANES; s++) begin
-      slot_data[s] = placed[s] | (atomic_go[s] ? {58'd0, atomic_lane[s], atomic_entry, atomic_slot[s][63:0]} : 128'd0);
-    end
+  for (genvar s = 0; s < LANES; s++) begin : g_slot
+    logic [63:0] atomic;
+
+    assign atomic = 64'(atomic_slot[s]);
+    assign slot_data[s] = placed[s] | (atomic_go[s] ? {58'd0, atomic_lane[s], atomic_entry, atomic} : 128'd0);
   end
 
   // Give each entry its fields: a store entry its leader's, an atomic its lane's
@@ -93,54 +98,65 @@ module sau_merge #(
   // Route entries to the insert ports of each bank queue
   // Rank r of a bank goes to port (tail phase + r) modulo the port count, so each port always feeds the same
   // entries of the queue.
-  logic [3:0][PORTS-1:0][LANES-1:0] field_select;
-  logic [3:0][PORTS-1:0][LANES-1:0] data_select;
-
   function automatic logic port_match(logic [1:0] phase, logic [2:0] rank, int port);
     return ((32'(phase) + 32'(rank)) % PORTS) == port;
   endfunction
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int j = 0; j < PORTS; j++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar j = 0; j < PORTS; j++) begin : g_port
+      logic [LANES-1:0] store_select;
+      logic [LANES-1:0] atomic_select;
+      logic [LANES-1:0] field_select;
+      logic [LANES-1:0] data_select;
+      logic             flush_select;
+      logic [3:0]       op;
+      logic [29:0]      address;
+      logic [3:0]       mask;
+      logic [127:0]     data;
+
+      // Select the entry of this port, and the texels that form it
+      // An atomic lane is selected whether or not it issues in this cycle; only the port's valid waits for the
+      // room check, which keeps that late signal out of the data path.
+      always_comb begin
         for (int s = 0; s < LANES; s++) begin
-          field_select[b][j][s] = (store_valid && store_leader[s] && (store_bank[s] == 2'(b)) &&
-                                   port_match(tail_phase[b], store_rank[s], j)) ||
-                                  (atomic_go[s] && (atomic_bank[s] == 2'(b)) &&
-                                   port_match(tail_phase[b], atomic_rank[s], j));
+          store_select[s] = store_valid && store_leader[s] && (store_bank[s] == 2'(b)) &&
+                            port_match(tail_phase[b], store_rank[s], j);
+          atomic_select[s] = atomic_go[s] && (atomic_bank[s] == 2'(b)) && port_match(tail_phase[b], atomic_rank[s], j);
+          field_select[s] = store_select[s] || atomic_select[s];
         end
         for (int s = 0; s < LANES; s++) begin
-          data_select[b][j][s] = atomic_go[s] && field_select[b][j][s];
-          for (int t = 0; t <= s; t++) begin
+          data_select[s] = atomic_select[s];
+          for (int t = 0; t < LANES; t++) begin
             if (store_valid && store_lane[s] && (store_member[s] == 3'(t))) begin
-              data_select[b][j][s] = data_select[b][j][s] || field_select[b][j][t];
+              data_select[s] = data_select[s] || store_select[t];
             end
           end
         end
       end
-    end
-  end
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int j = 0; j < PORTS; j++) begin
-        in_valid[b][j] = flush_go && (32'(tail_phase[b]) == j);
-        in_op[b][j] = in_valid[b][j] ? 4'd2 : 4'd0;
-        in_address[b][j] = '0;
-        in_mask[b][j] = '0;
-        in_data[b][j] = in_valid[b][j] ? {61'd0, atomic_entry, 64'd0} : 128'd0;
+      assign flush_select = flush_go && (32'(tail_phase[b]) == j);
+
+      // Gather the fields and data of the selected slots
+      always_comb begin
+        op = flush_select ? 4'd2 : 4'd0;
+        address = 30'd0;
+        mask = 4'd0;
+        data = flush_select ? {61'd0, atomic_entry, 64'd0} : 128'd0;
         for (int s = 0; s < LANES; s++) begin
-          if (field_select[b][j][s]) begin
-            in_valid[b][j] = 1'b1;
-            in_op[b][j] = in_op[b][j] | field_op[s];
-            in_address[b][j] = in_address[b][j] | field_address[s];
-            in_mask[b][j] = in_mask[b][j] | field_mask[s];
+          if (field_select[s]) begin
+            op = op | field_op[s];
+            address = address | field_address[s];
+            mask = mask | field_mask[s];
           end
-          if (data_select[b][j][s]) begin
-            in_data[b][j] = in_data[b][j] | slot_data[s];
-          end
+          if (data_select[s]) data = data | slot_data[s];
         end
       end
+
+      assign in_valid[b][j] = flush_select || (|store_select) || (atomic_issue && (|atomic_select));
+      assign in_op[b][j] = op;
+      assign in_address[b][j] = address;
+      assign in_mask[b][j] = mask;
+      assign in_data[b][j] = data;
     end
   end
 

@@ -18,6 +18,7 @@ module sau_route #(
   input  logic [LANES-1:0][2:0]    in_word,
   input  logic [LANES-1:0][127:0]  in_data,
   output logic [LANES-1:0]         group_live,
+  output logic [LANES-1:0][2:0]    group_rank,
   output logic                     valid,
   output logic                     upper,
   output logic [3:0]               op,
@@ -33,7 +34,6 @@ module sau_route #(
 );
 
   // Take the live lanes of this group
-
   always_comb begin
     for (int s = 0; s < LANES; s++) begin
       if (in_upper)
@@ -65,12 +65,19 @@ module sau_route #(
   // Join a store's texels that share a 16-byte half line into one entry, led by the lowest slot
   // A texel with the same address as a higher slot is killed, so that the higher lane's bytes remain. Every
   // atomic lane is its own entry.
-  logic                  is_store;
-  logic [LANES-1:0]      slot_leader;
-  logic [LANES-1:0][2:0] slot_member;
-  logic [LANES-1:0]      slot_kill;
+  logic                   is_store;
+  logic [LANES-1:0][27:0] slot_half;
+  logic [LANES-1:0]       slot_leader;
+  logic [LANES-1:0][2:0]  slot_member;
+  logic [LANES-1:0]       slot_kill;
 
   assign is_store = (in_op == 4'd0);
+
+  always_comb begin
+    for (int s = 0; s < LANES; s++) begin
+      slot_half[s] = 28'(slot_address[s] >> 2);
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < LANES; s++) begin
@@ -78,15 +85,25 @@ module sau_route #(
       slot_member[s] = 3'(s);
       slot_kill[s] = 1'b0;
       if (is_store) begin
-        for (int t = s - 1; t >= 0; t--) begin
-          if (group_live[t] && (slot_address[t][29:2] == slot_address[s][29:2])) begin
+        for (int t = LANES - 1; t >= 0; t--) begin
+          if (t < s && group_live[t] && (slot_half[t] == slot_half[s])) begin
             slot_leader[s] = 1'b0;
             slot_member[s] = 3'(t);
           end
         end
-        for (int t = s + 1; t < LANES; t++) begin
-          if (group_live[t] && (slot_address[t] == slot_address[s])) slot_kill[s] = 1'b1;
+        for (int t = 0; t < LANES; t++) begin
+          if (t > s && group_live[t] && (slot_address[t] == slot_address[s])) slot_kill[s] = 1'b1;
         end
+      end
+    end
+  end
+
+  // Rank each live lane among the earlier live lanes of its bank, for an atomic
+  always_comb begin
+    for (int s = 0; s < LANES; s++) begin
+      group_rank[s] = 3'd0;
+      for (int t = 0; t < LANES; t++) begin
+        if (t < s) group_rank[s] = group_rank[s] + 3'(group_live[t] && (slot_bank[t] == slot_bank[s]));
       end
     end
   end

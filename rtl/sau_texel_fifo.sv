@@ -16,6 +16,7 @@ module sau_texel_fifo #(
   input  logic [LANES-1:0][1:0]   push_bank,
   input  logic [LANES-1:0][2:0]   push_rank,
   input  logic [LANES-1:0][3:0]   push_mask,
+  input  logic [3:0][1:0]         push_need,
   output logic                    busy,
   output logic                    busy_next,
   output logic                    out_valid,
@@ -27,20 +28,22 @@ module sau_texel_fifo #(
   output logic [LANES-1:0][27:0]  out_key,
   output logic [LANES-1:0][1:0]   out_bank,
   output logic [LANES-1:0][2:0]   out_rank,
-  output logic [LANES-1:0][3:0]   out_mask
+  output logic [LANES-1:0][3:0]   out_mask,
+  output logic [3:0][1:0]         out_need
 );
 
   // The pack returns a group exactly four cycles after it enters, so the group's addresses travel beside it
   // through four registers.
   localparam int STAGES = 4;
-  localparam int WIDTH = 2 + LANES * (1 + 3 + 2 + 1 + 28 + 2 + 3 + 4);
+  localparam int WIDTH = 10 + LANES * (1 + 3 + 2 + 1 + 28 + 2 + 3 + 4);
 
   logic [WIDTH-1:0] push_record;
 
   always_comb begin
     push_record[1:0] = push_size;
+    push_record[9:2] = push_need;
     for (int s = 0; s < LANES; s++) begin
-      push_record[2 + 44 * s +: 44] = {push_lane[s], push_member[s], push_word[s], push_leader[s], push_key[s],
+      push_record[10 + 44 * s +: 44] = {push_lane[s], push_member[s], push_word[s], push_leader[s], push_key[s],
                                        push_bank[s], push_rank[s], push_mask[s]};
     end
   end
@@ -92,9 +95,10 @@ module sau_texel_fifo #(
   // Unpack the last stage for the merge
   always_comb begin
     out_size = stage_record[STAGES-1][1:0];
+    out_need = stage_record[STAGES-1][9:2];
     for (int s = 0; s < LANES; s++) begin
       {out_lane[s], out_member[s], out_word[s], out_leader[s], out_key[s], out_bank[s], out_rank[s],
-       out_mask[s]} = stage_record[STAGES-1][2 + 44 * s +: 44];
+       out_mask[s]} = stage_record[STAGES-1][10 + 44 * s +: 44];
     end
   end
 

@@ -1,0 +1,252 @@
+Floorplan
+=========
+
+Gouveia-SAU is a die of 189.432 x 376.38 um, about twice as tall as wide. Requests enter and returns leave on the
+west edge, the four L2 links leave on the east edge, and a 30 x 30 um keep-out fills the north-east corner. The
+top's own logic sits in a spine along the west edge and in a crossbar band that crosses the die between the
+second and third bank. The pack fills a north band beside the keep-out, and the four banks stand in a column
+against the east edge. The flow in ``flow/`` builds every level from these numbers, and
+``scripts/check_floorplan.tcl`` holds each placed level to them.
+
+Regions
+-------
+
+Coordinates are in um from the die's south-west corner. Every level has a core margin of 1.08 um (four rows).
+
+========================= ================================ ========================= ===========
+Region                    x                                y                         Orientation
+========================= ================================ ========================= ===========
+``u_pack``                1.152 to 158.184                 337.386 to 375.186        R0
+Keep-out                  159.432 to 189.432               346.38 to 376.38
+``u_bank0``               51.084 to 185.112                258.816 to 331.986        R0
+``u_bank1``               51.084 to 185.112                182.784 to 255.954        R0
+Crossbar band             1.080 to 188.352                 153.054 to 180.054
+``u_bank2``               51.084 to 185.112                77.184 to 150.354         R0
+``u_bank3``               51.084 to 185.112                1.152 to 74.322           R0
+Spine                     1.080 to 51.084                  1.08 to 337.386
+``u_desc``                38.724 to 47.084                 152.592 to 180.592        R0
+Port buffer strip         185.112 to 188.352               1.08 to 331.986
+========================= ================================ ========================= ===========
+
+The channels between partitions are plain, with no rows: 2.7 to 2.9 um between banks and between a bank and the
+crossbar band, 5.4 um between the pack and ``u_bank0``, and 1.25 um between the pack and the keep-out. Rows
+within 1.35 um of a partition's north or south edge are cut, so the bank channels hold no cells. ``u_bank0``
+lies wholly below the keep-out, so every east-edge pin lies below it as well. ``u_bank0`` and ``u_bank3`` are
+the banks farthest from the crossbar band.
+
+Every bank is placed in R0, so it keeps its ``xb_`` and ``rt_`` pins on its west edge and its ``l2_`` pins on
+its east edge. Mirrored about its x axis (MX), a bank's M4 and M6 pins cannot both meet the top's tracks,
+because the two layers' track offsets are not mirror images on their common period of 0.192 um. Each bank's
+origin lies on that period, and the pack's on the 0.144 um period of M3 and M5, so that every partition pin
+lies on a top-level track. This rounding makes the bank channels up to 0.2 um wider than 2.7 um.
+
+Bank partition
+--------------
+
+The bank is 134.028 x 73.17 um. Its five register files stand in one row along the north edge of the core, so
+their rows are cut once and the south half of the bank is free for logic.
+
+=========== =========== ============= ==============================================================
+Macro       Orientation x (um)        Pins face
+=========== =========== ============= ==============================================================
+``u_tag``   R0          27.08         west, towards the pipeline control beside the west pins
+``u_data0`` MY          39.44         east, into the first data channel
+``u_data1`` R0          59.80         west, into the first data channel
+``u_data2`` MY          72.16         east, into the second data channel
+``u_data3`` R0          92.52         west, into the second data channel
+=========== =========== ============= ==============================================================
+
+The data macros face each other in pairs across 12 um channels that hold the word select and the ALU, and stand
+back to back with 4 um between pairs. The 26 um west of ``u_tag`` hold the input stage and the pipeline control,
+and the 32 um east of ``u_data3`` hold the L2 link registers beside the ``l2_`` pins. Each macro has a 2 um halo
+in which rows are cut.
+
+A data macro has about 210 signal pins on its 33.6 um west edge, so a pair sends about 420 wires out of its
+channel. M3 and M5 give 48.6 vertical tracks per um, and at 70% usable tracks the wires need 12.3 um, which sets
+the channel at 12 um.
+
+Pack partition
+--------------
+
+The pack is 157.032 x 37.8 um and has no macros. All its 1,045 pins lie on its south edge, facing the crossbar
+band, on M3 and M5. The edge is cut into one stretch per lane (37.26 um each at four lanes) with an 8 um stretch
+for the clock, reset, scan and shared control pins in the middle, so that each lane's logic gathers above its
+own texel pins.
+
+Pins
+----
+
+========== ============================================== ============ ==========================================
+Level      Pins                                           Edge         Layers
+========== ============================================== ============ ==========================================
+``sau``    ``req_*``, ``ret_*``, ``clk``, ``rst_n``,      west         M4, M6; within 75 um of the band's centre
+           ``scan_*``                                                  line (91.32 to 241.32)
+``sau``    ``l2_B_*``                                     east         M4, M6; beside ``u_bankB``
+``sau_bank`` ``xb_*``, ``rt_*``, ``clk``, ``rst_n``,      west         M4, M6
+           ``scan_*``
+``sau_bank`` ``l2_*``                                     east         M4, M6
+``sau_pack`` every pin                                    south        M3, M5
+========== ============================================== ============ ==========================================
+
+Pins stand at least three tracks apart. Within its edge, each pin is placed against a first placement of the
+cells. The top's 1,625 west pins need 134 um at three tracks on both layers (6.9 pins per um on M4 and 5.2 on M6),
+so they fit in the 150 um around the band, split above and below it. An L2 link has 580 pins on its bank's 73 um,
+which M4 and M6 offer 889 places for.
+
+Keep-out
+--------
+
+The keep-out is a hard placement blockage and a routing obstruction on each of M1 to M7. The power grid leaves
+M1 to M7 out of it, and only the M8 and M9 mesh crosses it.
+
+Routing layers
+--------------
+
+Partitions route signals on M2 to M6 and have their power pins on M6. The top routes signals on M2 to M7, with
+clock nets on M4 and above. M7, the top's highest signal layer, runs north to south, so the pack's wires go to
+the crossbar band on M7 over ``u_bank0`` and ``u_bank1``, and every east-to-west route uses the spine, the band
+or a channel. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``clk`` enters on the west edge inside the pin stretch around the band. Each partition has its own tree from its
+``clk`` pin (the bank's west edge, the pack's south edge), and the top's tree drives those pins, its own
+registers and ``u_desc``, balancing the partitions' insertion delay from their timing views against its own
+registers. Clock gates are the RTL's ``sau_clock_gate`` instances (ICGx1) and stay in place through synthesis.
+
+Each level's ``clock.tcl`` builds its tree with BUFx4 to BUFx12 (LVT) and clustered leaves, estimating clock
+wires on M5. The register files are taken off the clock while the tree is built, because the builder would
+otherwise put them on a tree of their own that clocks them well ahead of the flip-flops. Each then gets a buffer
+beside the nearest leaf buffer of the flip-flops' tree, fed from that leaf buffer's input. The clock tree stage
+(``make build/flow/LEVEL/cts.odb``) is not yet part of the placement flow, so every figure in this document is
+taken with an ideal clock.
+
+Power grid
+----------
+
+=============== ================= ================== ========== =========================================
+Layer           Level             Width (um)         Pitch (um) Use
+=============== ================= ================== ========== =========================================
+M1, M2          every level       0.018              0.54       rails on every row
+M5              every level       0.12               5.4        vertical straps, joined to the M2 rails
+M6              every level       0.288              5.4        horizontal straps; partitions' power pins
+M4 to M5        every level       (macro pins)                  register-file rails joined from M5
+M7              top               0.544              10.8       vertical straps over the whole die,
+                                                                joined to the partitions' M6 pins
+M8, M9          top               1.6                21.6       mesh; the top's power pins on M9
+=============== ================= ================== ========== =========================================
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default arrays break
+the via spacing rules of the kit. The strap pitches are the kit's own until the first IR-drop analysis, which the
+specification's shares (1% in each partition, 2% at the top) will judge.
+
+Sizes and margins
+-----------------
+
+Utilization counts standard cells, taps, repair buffers and clock cells over the rows that macros, halos and
+blockages leave free. Each partition's outline comes from its first synthesis.
+
+**Bank.** Synthesis gives 3,200 um2 of cells, of which 102 um2 are buffers that the flow removes. The swap of
+6,166 flip-flops to SDFHx1 adds 0.073 um2 each (450 um2), and taps and repair add about 6%, so about 3,780 um2
+are placed. At 53% the rows must offer 7,130 um2. The macro row with its halos takes 2,210 um2 of the core
+(77.8 x 35.6 um, less the two data channels that keep their rows), so the core needs 9,340 um2. The bank's width
+is the die's less the spine and the strip (131.87 um of core), which gives a core 70.8 um tall, rounded up to
+71.01 um (263 rows), and a bank of 134.028 x 73.17 um. The first placement measured 3,787 um2 of cells in
+7,155 um2 of rows (52.9%).
+
+**Pack.** Synthesis gives 3,109 um2, of which 192 um2 are buffers. The swap of 2,081 flip-flops adds 152 um2, and
+taps and repair bring the placed area to about 3,180 um2, so at 58% the rows must offer 5,480 um2. The pack's
+width is the north band's less the keep-out and a gap of about 1.3 um (154.87 um of core), so its core is
+35.4 um tall, rounded up to 35.64 um (132 rows), and the pack 157.032 x 37.8 um. The placement measured
+3,176 um2 of cells in 5,520 um2 of rows (57.5%).
+
+**Die.** The width is the spine (50.004 um), a bank (134.028 um), the strip (3.24 um) and two core margins. The
+height is four banks, the 27 um band, four channels of 2.7 um (each bank's origin rounded up as above), the
+5.4 um pack channel, the pack and two core margins, 376.38 um in all.
+
+**Spine and band.** The top's own logic measured 7,572 um2 at synthesis with 14,377 flip-flops (12,772 in the
+current RTL), about 9,000 um2 once scan and repair are added. The spine offers about 16,000 um2 of rows and the
+band about 5,000 um2. The band holds the merge, the return collector and the crossbar routing, about 3,300 um2
+of cells, at about 60%, which sets its height at 27 um. The bank queues (2,100 flip-flops each) stay in the spine
+beside their banks' west pins.
+
+**Strip.** The 2,320 L2 port buffers take about 460 um2, which 3.24 um of rows along 292 um hold at about 50%.
+
+Port budgets, version 1
+-----------------------
+
+Every budget is an external delay counted from the mean clock arrival, in ps of the 1,176 ps period. The top's
+port budgets are the specification's. A partition's budget is the time that the top spends outside the
+partition on the longest route to any of the four banks, or to the pack, and the partition keeps the rest.
+
+The top's share is the launching register's clock-to-output, the top's logic at the far end where there is
+some, 1.5 times the delay of a buffered route of the route's length (for detours, congestion and layer
+assignment), and 30 ps for the difference between the levels' clock arrivals. A buffered route, measured in
+OpenROAD at SS with the kit's wire RC and 5% derate, arrives 136 ps after the clock edge over 100 um, 195 ps over
+200 um, 240 ps over 250 um and 267 ps over 300 um, of which about 60 ps are the clock-to-output.
+
+=================== ================= ========= ============================================= =========
+Ports               Route             Length    Top's share                                   Budget
+=================== ================= ========= ============================================= =========
+bank ``xb_*`` in,   crossbar band to  200 um    60 + 140 (12-entry queue select) + 203 + 30   440
+``rst_n``           ``u_bank3`` or
+                    ``u_bank0``
+bank ``xb_ready``,  bank to the band  200 um    203 + 240 (collector and queue logic)         500
+``rt_*`` out                                    + 20 (setup) + 30
+bank ``l2_*``       bank to the east  4 um      640 + 25 (port buffer) + 15                   680
+in and out          edge
+bank ``scan_en``,   west edge to the  200 um    470 + 203 + 30                                700
+``scan_in`` in      bank
+bank ``scan_out``   bank to the west  200 um    530 + 203 + 30                                770
+out                 edge
+pack ``pk_in_*``,   band to the       250 um    60 + 100 (lane select) + 270 + 30             460
+``rst_n`` in        pack's south edge
+pack ``pk_out_*``   pack to the band  250 um    270 + 250 (merge and queue write)             570
+out                                             + 20 + 30
+pack ``scan_en``,   west edge to the  250 um    470 + 270 + 30                                770
+``scan_in`` in      pack
+pack ``scan_out``   pack to the west  250 um    530 + 270 + 30                                830
+out                 edge
+=================== ================= ========= ============================================= =========
+
+In shift mode every partition port has 4,500 ps each way: the top's 4,000 ps and up to 500 ps of route. The
+bank's set serves all four instances with no exception. A flat run with extracted parasitics at both levels will
+rebudget the set once, as the specification asks.
+
+Scan chains
+-----------
+
+Every flip-flop is swapped to its SDFH twin after synthesis, with SE on ``scan_en``, and the chains are stitched
+by location after global placement. A level's flip-flops are cut into slabs along its longer axis, one slab per
+chain, and each slab is walked in 5.4 um bands in alternate directions. The chains invert at every SDFH, because
+the scan flip-flops have only a QN output.
+
+The top's own logic has 14,377 flip-flops, which four chains cannot hold within the 3,000 limit. The top therefore
+keeps chains 0 to 3 for its own flip-flops and puts a segment of its flip-flops in front of every partition
+chain (``scan_in[k]``, top segment, partition chain, ``scan_out[k]``), sized so that all 18 chains come out about
+equally long.
+
+======== ============================ ================
+Chains   Path                         Flip-flops
+======== ============================ ================
+0 to 3   top only                     2,341 each
+4, 5     top segment, ``u_pack``      2,341 each
+6 to 17  top segment, ``u_bankB``     2,341 each
+======== ============================ ================
+
+Building
+--------
+
+Run ``make flow`` to build every level, or ``make sau_bank``, ``make sau_pack`` and ``make sau`` for one level. A
+level's stages are synthesis, floorplan, tap cells, power grid, global placement and placement, and each leaves a
+database in ``build/flow/LEVEL/`` (``synth.v``, ``floorplan.odb``, ``tap.odb``, ``pdn.odb``,
+``global_place.odb``, ``place.odb``). Make restarts from the first stage whose scripts, settings or constraints
+changed. A partition's ``views/`` folder holds the abstract and the slow-corner timing model that the top reads,
+so the top waits for both partitions. Use ``make -j2`` at most, because every job runs four threads.
+
+``make ci-flow`` takes the bank through global placement and fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply, in both modes. ``make check-floorplan`` runs
+``scripts/check_floorplan.tcl`` on every placed level. ``make ci-gate-catches`` and
+``make check-floorplan-catches`` feed both checks the bad inputs in ``tests/cases/`` and pass only when each is
+caught.
