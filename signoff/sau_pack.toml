@@ -20,3 +20,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"
+
+# Port budgets, version 1, derived in the floorplan document from the longest top routes
+[[timing.port]]
+name = ["pk_in_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pk_out_*"
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.83]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

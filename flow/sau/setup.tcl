@@ -1,0 +1,46 @@
+# Top settings
+
+set design sau
+set rtl_files [lsort [glob rtl/*.sv]]
+set hardened_blocks {sau_bank sau_pack}
+set macros {fakeregfile_64x64}
+
+# Synthesis
+set flavors {LVT RVT}
+set abc_period_ps 1176
+set abc_load_ff 3.9
+
+# Floorplan, from south to north: u_bank3, u_bank2, crossbar band, u_bank1, u_bank0, north band with u_pack
+set core_margin 1.08
+set spine_width 50.004
+set channel_height 2.7
+set pack_channel_height 5.4
+set band_height 27.0
+set die_width 189.432
+set die_height 376.38
+set macro_halo 2.0
+set partition_halo 0.54
+set row_halo {0.54 1.35}
+set keep_out [list [expr {$die_width - 30}] [expr {$die_height - 30}] $die_width $die_height]
+set keep_out_layers {M1 M2 M3 M4 M5 M6 M7}
+set utilization_range {20 60}
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layers {M4 M6}
+set pin_sides {
+  west {clk rst_n scan_* req_* ret_*}
+  east {l2_*}
+}
+set power_pin_layer M9
+set block_orientations {sau_bank {R0 MX} sau_pack {R0 MY}}
+set macro_orientations {R0 MY}
+
+# Placement
+set place_density 0.55
+set strap_pitch 5.4
+set mesh_pitch 10.8
+
+# Scan: chains 0 to 3 hold the top's own flip-flops, and chains 4 to 17 start with a segment of them in front of
+# a partition's chain, so that no chain exceeds the limit
+set scan_chains 18
+set scan_chain_limit 3000

@@ -1,0 +1,37 @@
+# Pack partition settings
+
+set design sau_pack
+set rtl_files [lsort [glob rtl/*.sv]]
+set hardened_blocks {}
+set macros {}
+
+# Synthesis
+set flavors {LVT RVT}
+set abc_period_ps 1176
+set abc_load_ff 3.9
+
+# Floorplan
+set die_width 157.032
+set die_height 37.8
+set core_margin 1.08
+set macro_halo 2.0
+set row_halo {2.0 2.0}
+set utilization_range {55.5 60.5}
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_sides {
+  south {*}
+}
+set pin_layers {M3 M5}
+set power_pin_layer M6
+set partition_orientations {R0 MY}
+set block_orientations {}
+set macro_orientations {}
+
+# Placement
+set place_density 0.66
+set strap_pitch 5.4
+
+# Scan
+set scan_chains 2
+set scan_chain_limit 3000
