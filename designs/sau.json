@@ -64,7 +64,8 @@
       "+test=flush",
       "+test=random +seed=1",
       "+test=stress +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=rates"
     ]
   },
   "spec": "doc/specification.rst",

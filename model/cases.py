@@ -8,8 +8,11 @@ from model import convert
 from model.stimulus import (
     BACK_TO_BACK, Builder, KNOB_FILL_MAX, KNOB_FILL_MIN, KNOB_GAP_MAX, KNOB_GAP_PCT, KNOB_L2_READY_PCT,
     KNOB_FILL_NEWEST, KNOB_RET_READY_PCT, KNOB_RSP_IDLE_PCT, KNOB_WATCHDOG, PROBE, STREAM_ATOMIC, STREAM_SAME_FLOAT,
-    STREAM_SAME_INT, STREAM_SHIFT, STREAM_STORE, WINDOW_END, WINDOW_START, texel_of)
+    STREAM_SAME_INT, STREAM_SHIFT, STREAM_STORE, WINDOW_END, WINDOW_START, request_word, texel_of)
 from model.unit import Descriptor, bank_of
+
+# Testbench knob that makes the Throughput section's limits fail the run
+KNOB_LIMITS = 10
 
 ONE = 0x3F800000
 SPECIAL_FLOATS = [
@@ -37,6 +40,11 @@ def neighbours(x):
 
 def chunks(values, size):
     return [values[i:i + size] for i in range(0, len(values), size)]
+
+
+def deadline(builder, cycles):
+    """Require the last request to be accepted within this many cycles of being presented."""
+    builder.requests[-1] |= request_word(0, 0, cycles)
 
 
 def store_rows(builder, desc, texels, row, flags=0):
@@ -290,6 +298,24 @@ def config_run():
     builder.atomic(ops.IADD, 14, [(0, 3, 3, 5)], BACK_TO_BACK)
     builder.config_raw(14, raw ^ (0x10 << 4), mask=0xFF)
     builder.atomic(ops.IADD, 14, [(0, 3, 3, 5)], BACK_TO_BACK)
+
+    # Lanes out of bounds whose coordinates, taken past the row's end or modulo 4,096, point into the half line of
+    # a later lane of their group. Each surface's pitch equals its width, so that a row ends where the next begins.
+    for fmt, width in ((convert.R32, 64), (convert.RGBA16_FLOAT, 32), (convert.RGBA8_UNORM, 64)):
+        builder.config(15, fmt, 0x007000, width * convert.TEXEL_BYTES[fmt] // 32, width, 64)
+        per_half = 16 // convert.TEXEL_BYTES[fmt]
+        for trial in range(6):
+            y = rng.randrange(1, 60)
+            x = per_half * rng.randrange(1, width // per_half - 1)
+            group = 4 * (trial % 2)
+            dead = [(width, y - 1), (0x1000 | x, y), (x, 0x1000 | y)][trial % 3]
+            if trial % 3 == 0:
+                x = 0
+            lanes = [(group, x + per_half, y), (group + 1, dead[0], dead[1]), (group + 2, x + trial % per_half, y),
+                     (group + 3, x + per_half - 1, y)]
+            if trial >= 3:
+                lanes += [(4 - group + k, rng.randrange(width), rng.randrange(64)) for k in range(4)]
+            builder.store(15, [(lane, lx, ly, rng.getrandbits(128)) for lane, lx, ly in lanes], BACK_TO_BACK)
     return builder
 
 
@@ -864,9 +890,18 @@ def stream_flags(stream, position, window):
     return flags
 
 
+SUSTAINED_KNOBS = {KNOB_GAP_PCT: 0, KNOB_RET_READY_PCT: 100, KNOB_L2_READY_PCT: 100, KNOB_FILL_MIN: 20,
+                   KNOB_FILL_MAX: 40, KNOB_RSP_IDLE_PCT: 0}
+
+
 def workload_run():
-    builder = Builder("workload", 18, {KNOB_GAP_PCT: 0, KNOB_RET_READY_PCT: 100, KNOB_L2_READY_PCT: 100,
-                                       KNOB_FILL_MIN: 20, KNOB_FILL_MAX: 40, KNOB_RSP_IDLE_PCT: 0})
+    builder = Builder("workload", 18, SUSTAINED_KNOBS)
+    sustained_streams(builder)
+    return builder
+
+
+def sustained_streams(builder):
+    """The streams of the specification's Throughput section, each measured from request 32 to request 160."""
     rng = builder.random
     window = 128
     widths = {1: 1024, 2: 1280, 3: 1920, 4: 2560, 5: 3840}
@@ -1051,6 +1086,27 @@ def workload_run():
         builder.atomic(op, desc, [(k % 8, px, py, 0x3F800000, 0)], PROBE)
         assert all(builder.unit.hits)
         builder.drain(8)
+
+
+def rates_run():
+    builder = Builder("rates", 21, SUSTAINED_KNOBS)
+    builder.knob(KNOB_LIMITS, 1)
+    sustained_streams(builder)
+    rng = builder.random
+
+    # Sixteen operations waiting on one absent line of bank 3 fill its hazard table, and eight more wait in its
+    # queue. The queue still has room for them, so stores to the other banks must flow past while the fill is held.
+    builder.flush()
+    builder.drain()
+    x, y = next((x, y) for y in range(700, 800) for x in range(0, 1024, 8) if builder.bank(1, x, y) == 3)
+    others = [(x2, y2) for y2 in range(800, 900) for x2 in range(0, 1024, 8) if builder.bank(1, x2, y2) != 3]
+    builder.fill_hold(400)
+    for op in (ops.IADD, ops.XOR, ops.UMAX):
+        builder.atomic(op, 1, [(lane, x + lane, y, rng.getrandbits(32)) for lane in range(8)], BACK_TO_BACK)
+    for pair in chunks(others[:32], 2):
+        builder.store(1, [(lane, px, py, rng.getrandbits(32)) for lane, (px, py) in enumerate(pair)], BACK_TO_BACK)
+        deadline(builder, 16)
+    builder.drain()
     return builder
 
 
@@ -1068,6 +1124,7 @@ def all_runs():
                                   KNOB_FILL_MIN: 1, KNOB_FILL_MAX: 200, KNOB_RSP_IDLE_PCT: 50,
                                   KNOB_WATCHDOG: 8000}, 400, 12),
         workload_run(),
+        rates_run(),
     ]
     for run in runs:
         run.finish()

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=build/tb_top
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 runs="test=convert test=atomics test=config test=order test=hazard test=reset test=flush
-      test=random,seed=1 test=stress,seed=2 test=workload"
+      test=random,seed=1 test=stress,seed=2 test=workload test=rates"
 mkdir -p "$build"
 
 # Build the bench against the RTL

@@ -46,6 +46,7 @@ module sau_tb;
   localparam int KNOB_WATCHDOG = 7;
   localparam int KNOB_GARBAGE = 8;
   localparam int KNOB_FILL_NEWEST = 9;
+  localparam int KNOB_LIMITS = 10;
 
   localparam logic [3:0] OP_STORE = 4'd0;
   localparam logic [3:0] OP_CONFIG = 4'd1;
@@ -172,6 +173,10 @@ module sau_tb;
   int knob [16];
 
   int request_index;
+  int presented_index;
+  int unsigned presented_edge;
+  int unsigned deadline_count;
+  int unsigned worst_wait;
   int return_index;
   int gap_left;
   bit gap_chosen;
@@ -348,6 +353,7 @@ module sau_tb;
     return_queue.delete();
     flush_outstanding = 0;
     ret_tracked = 0;
+    presented_index = -1;
     while (return_index < MAX_RETURNS && return_file[return_index][319:316] != 4'(RETURN_SEGMENT)) begin
       if (return_file[return_index][319:316] == 4'(RETURN_END)) begin
         fail("expected returns have no segment mark for this reset");
@@ -367,6 +373,16 @@ module sau_tb;
     op = req_entry[1307:1304];
     flags = req_entry[1323:1312];
     accepted_count++;
+
+    // Check the acceptance deadline that the stimulus sets in the request's argument
+    if (req_entry[1339:1324] != 0) begin
+      deadline_count++;
+      if (edge_count - presented_edge > worst_wait) worst_wait = edge_count - presented_edge;
+      if (edge_count - presented_edge > 32'(req_entry[1339:1324])) begin
+        fail($sformatf("request %0d tag %03x accepted %0d cycles after it was presented, limit %0d", request_index,
+                       req_entry[1289:1280], edge_count - presented_edge, req_entry[1339:1324]));
+      end
+    end
     if (op == OP_FLUSH) flush_outstanding = 1;
     if (op != OP_STORE && op != OP_CONFIG) begin
       entry.op = op;
@@ -663,6 +679,10 @@ module sau_tb;
       back_to_back_ready = 0;
       return;
     end
+    if (presented_index != request_index) begin
+      presented_index = request_index;
+      presented_edge = edge_count;
+    end
     req_valid = 1;
     req_op = entry[1307:1304];
     req_mask = entry[1303:1296];
@@ -920,9 +940,14 @@ module sau_tb;
 
   // Figures of the specification's Throughput section
   //
-  // A figure beyond its limit is reported but does not fail the run. The sign-off goals judge the figures, and a
-  // failing run would stop the coverage, mutant and gate-level checks, which rerun every run of the bench.
+  // A figure beyond its limit is reported but does not fail the run unless the run sets KNOB_LIMITS. The sign-off
+  // goals judge the workload run's figures, and a failing run would stop the coverage, mutant and gate-level
+  // checks, which rerun every run of the bench. A run that sets the knob prints no FIGURE lines, so that the
+  // goals see the workload run's figures only.
   task automatic report_figures();
+    if (deadline_count > 0) begin
+      $display("sau_tb: %0d requests with an acceptance deadline, worst %0d cycles", deadline_count, worst_wait);
+    end
     if (window_used[1]) report_window(1, "store_cycles", 1, 2.0);
     if (window_used[2]) report_window(2, "atomic_rate", 0, 4.0);
     if (window_used[3]) report_window(3, "same_int_rate", 0, 1.0);
@@ -931,8 +956,8 @@ module sau_tb;
       if (probe_int_count == 0 || probe_float_count == 0) fail("latency probes need integer and float atomics");
       $display("sau_tb: %0d latency probes, %0d integer, %0d float", probe_count, probe_int_count,
                probe_float_count);
-      $display("FIGURE atomic_latency %0d", worst_latency);
-      if (worst_latency > 14) $display("sau_tb: LIMIT MISS: atomic_latency %0d is above 14", worst_latency);
+      show_figure("atomic_latency", $sformatf("%0d", worst_latency));
+      if (worst_latency > 14) limit_miss($sformatf("atomic_latency %0d is above 14", worst_latency));
     end
   endtask
 
@@ -947,15 +972,25 @@ module sau_tb;
     if (per_request) begin
       figure = span / real'(window_requests[stream]);
       $display("sau_tb: %s over %0d requests, %0.0f cycles", name, window_requests[stream], span);
-      $display("FIGURE %s %0.3f", name, figure);
-      if (figure > limit) $display("sau_tb: LIMIT MISS: %s %0.4f is above %0.3f", name, figure, limit);
+      show_figure(name, $sformatf("%0.3f", figure));
+      if (figure > limit) limit_miss($sformatf("%s %0.4f is above %0.3f", name, figure, limit));
     end else begin
       figure = real'(window_amount[stream]) / span;
       $display("sau_tb: %s over %0d requests, %0d atomics, %0.0f cycles", name, window_requests[stream],
                window_amount[stream], span);
-      $display("FIGURE %s %0.3f", name, figure);
-      if (figure < limit) $display("sau_tb: LIMIT MISS: %s %0.4f is below %0.3f", name, figure, limit);
+      show_figure(name, $sformatf("%0.3f", figure));
+      if (figure < limit) limit_miss($sformatf("%s %0.4f is below %0.3f", name, figure, limit));
     end
+  endtask
+
+  task automatic show_figure(string name, string value);
+    if (knob[KNOB_LIMITS] != 0) $display("sau_tb: %s %s", name, value);
+    else $display("FIGURE %s %s", name, value);
+  endtask
+
+  task automatic limit_miss(string message);
+    if (knob[KNOB_LIMITS] != 0) fail({"limit missed: ", message});
+    else $display("sau_tb: LIMIT MISS: %s", message);
   endtask
 
   // Start
@@ -979,6 +1014,10 @@ module sau_tb;
     for (int i = 0; i < 16; i++) knob[i] = 0;
     knob[KNOB_WATCHDOG] = 4000;
     request_index = 0;
+    presented_index = -1;
+    presented_edge = 0;
+    deadline_count = 0;
+    worst_wait = 0;
     return_index = 0;
     gap_left = 0;
     gap_chosen = 0;

@@ -1315,6 +1315,20 @@ module sau_bank_tb;
     int low_ready;
     int stalls;
 
+    // Misses one at a time with their fills held: a quiet bank with three free entries must be ready
+    set_link(100, 400, 420, 0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      send_atomic(OP_IADD, make_line(18'h0_6800 + 18'(k), 7'(5 * k + 2), 2'(k)), k % 8, 32'h1);
+      while (op_queue.size() > 0 || presenting)
+        step(1);
+      step(8);
+      if (k < 13 && !xb_ready)
+        fail($sformatf("xb_ready low in a quiet bank with %0d misses waiting, %0d table entries free", k + 1,
+                       15 - k));
+    end
+    wait_idle("misses one at a time");
+
     set_link(100, 300, 320, 0);
     /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
@@ -1397,6 +1411,15 @@ module sau_bank_tb;
       lines.push_back(make_line(18'h0_A000 + 18'(k), 7'(3 * k + 2), 2'(k)));
     end
     warm_lines(lines);
+
+    // Use both store-data slots behind a slow miss, so that the rates below depend on their release
+    set_link(100, 60, 60, 0);
+    send_atomic(OP_IADD, make_line(18'h0_A100, 7'd90, 2'd1), 0, 32'h1);
+    send_write(make_line(18'h0_A100, 7'd90, 2'd1), random_line(sequence_state), 32'h0000_FF00);
+    send_write(make_line(18'h0_A101, 7'd90, 2'd3), random_line(sequence_state), 32'hFFFF_FFFF);
+    send_atomic(OP_IADD, make_line(18'h0_A100, 7'd90, 2'd1), 1, 32'h1);
+    wait_idle("line writes behind a miss");
+    set_link(100, 2, 10, 0);
 
     // Independent integer atomics, one a cycle, each in four cycles
     first = op_tags;

@@ -1,3 +1,3 @@
 # Output without a budget
-# Expect: check_setup reports
-unset_output_delay [get_ports rt_valid]
+# Expect: unconstrained endpoints
+unset_output_delay -clock clk [get_ports rt_valid]
