@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Gouveia-SAU is a die of 189.432 x 376.38 um, about twice as tall as wide. Requests enter and returns leave on the
+Gouveia-SAU is a die of 189.432 x 403.38 um, about twice as tall as wide (2.13). Requests enter and returns leave on the
 west edge, the four L2 links leave on the east edge, and a 30 x 30 um keep-out fills the north-east corner. The
 top's own logic sits in a spine along the west edge and in a crossbar band that crosses the die between the
 second and third bank. The pack fills a north band beside the keep-out, and the four banks stand in a column
@@ -16,21 +16,22 @@ Coordinates are in um from the die's south-west corner. Every level has a core m
 ========================= ================================ ========================= ===========
 Region                    x                                y                         Orientation
 ========================= ================================ ========================= ===========
-``u_pack``                1.152 to 158.184                 337.386 to 375.186        R0
-Keep-out                  159.432 to 189.432               346.38 to 376.38
-``u_bank0``               51.084 to 185.112                258.816 to 331.986        R0
-``u_bank1``               51.084 to 185.112                182.784 to 255.954        R0
-Crossbar band             1.080 to 188.352                 153.054 to 180.054
+``u_pack``                1.152 to 158.184                 364.458 to 402.258        R0
+Keep-out                  159.432 to 189.432               373.38 to 403.38
+``u_bank0``               51.084 to 185.112                285.888 to 359.058        R0
+``u_bank1``               51.084 to 185.112                209.856 to 283.026        R0
+Crossbar band             1.080 to 188.352                 153.054 to 207.054
 ``u_bank2``               51.084 to 185.112                77.184 to 150.354         R0
 ``u_bank3``               51.084 to 185.112                1.152 to 74.322           R0
-Spine                     1.080 to 51.084                  1.08 to 337.386
-``u_desc``                38.724 to 47.084                 152.592 to 180.592        R0
-Port buffer strip         185.112 to 188.352               1.08 to 331.986
+Spine                     1.080 to 51.084                  1.08 to 364.458
+``u_desc``                38.724 to 47.084                 166.08 to 194.08          R0
+Port buffer strip         185.112 to 188.352               1.08 to 359.058
 ========================= ================================ ========================= ===========
 
 The channels between partitions are plain, with no rows: 2.7 to 2.9 um between banks and between a bank and the
 crossbar band, 5.4 um between the pack and ``u_bank0``, and 1.25 um between the pack and the keep-out. Rows
-within 1.35 um of a partition's north or south edge are cut, so the bank channels hold no cells. ``u_bank0``
+within 1.35 um of a partition's north or south edge are cut, so the bank channels hold no cells. The pack
+channel keeps 2.7 um of rows, because the power grid cannot bridge a channel without rails (PDN-0179). ``u_bank0``
 lies wholly below the keep-out, so every east-edge pin lies below it as well. ``u_bank0`` and ``u_bank3`` are
 the banks farthest from the crossbar band.
 
@@ -69,9 +70,11 @@ Pack partition
 --------------
 
 The pack is 157.032 x 37.8 um and has no macros. All its 1,045 pins lie on its south edge, facing the crossbar
-band, on M3 and M5. The edge is cut into one stretch per lane (37.26 um each at four lanes) with an 8 um stretch
-for the clock, reset, scan and shared control pins in the middle, so that each lane's logic gathers above its
-own texel pins.
+band, on M3 and M5, between 1 um and 72 um from its west end. That stretch lies above the top's spine and the
+west end of ``u_bank0``, so the top routes the pack's wires south through the spine and never has to cross a
+bank, whose M1 to M6 offer no track. The stretch is cut into one part per lane (15.75 um each at four lanes)
+with an 8 um part for the clock, reset, scan and shared control pins in the middle, so that each lane's logic
+gathers above its own texel pins. The 71 um offer about 1,150 places at three tracks on M3 and M5.
 
 Pins
 ----
@@ -80,7 +83,7 @@ Pins
 Level      Pins                                           Edge         Layers
 ========== ============================================== ============ ==========================================
 ``sau``    ``req_*``, ``ret_*``, ``clk``, ``rst_n``,      west         M4, M6; within 75 um of the band's centre
-           ``scan_*``                                                  line (91.32 to 241.32)
+           ``scan_*``                                                  line (105.05 to 255.05)
 ``sau``    ``l2_B_*``                                     east         M4, M6; beside ``u_bankB``
 ``sau_bank`` ``xb_*``, ``rt_*``, ``clk``, ``rst_n``,      west         M4, M6
            ``scan_*``
@@ -120,7 +123,9 @@ wires on M5. The register files are taken off the clock while the tree is built,
 otherwise put them on a tree of their own that clocks them well ahead of the flip-flops. Each then gets a buffer
 beside the nearest leaf buffer of the flip-flops' tree, fed from that leaf buffer's input. The clock tree stage
 (``make build/flow/LEVEL/cts.odb``) is not yet part of the placement flow, so every figure in this document is
-taken with an ideal clock.
+taken with an ideal clock. For the same reason a partition's timing view carries no clock tree path arcs: taken
+from the placed database, they would hold the delay of the unbuffered clock net (about 600 ps), which the top
+would count against every input of the partition.
 
 Power grid
 ----------
@@ -153,7 +158,8 @@ are placed. At 53% the rows must offer 7,130 um2. The macro row with its halos t
 (77.8 x 35.6 um, less the two data channels that keep their rows), so the core needs 9,340 um2. The bank's width
 is the die's less the spine and the strip (131.87 um of core), which gives a core 70.8 um tall, rounded up to
 71.01 um (263 rows), and a bank of 134.028 x 73.17 um. The first placement measured 3,787 um2 of cells in
-7,155 um2 of rows (52.9%).
+7,155 um2 of rows (52.9%). The current RTL has 6,484 flip-flops and measures 3,903 um2 in 7,138 um2 (54.7%),
+which the floorplan check still accepts (53% plus or minus 2.5 points).
 
 **Pack.** Synthesis gives 3,109 um2, of which 192 um2 are buffers. The swap of 2,081 flip-flops adds 152 um2, and
 taps and repair bring the placed area to about 3,180 um2, so at 58% the rows must offer 5,480 um2. The pack's
@@ -162,14 +168,15 @@ width is the north band's less the keep-out and a gap of about 1.3 um (154.87 um
 3,176 um2 of cells in 5,520 um2 of rows (57.5%).
 
 **Die.** The width is the spine (50.004 um), a bank (134.028 um), the strip (3.24 um) and two core margins. The
-height is four banks, the 27 um band, four channels of 2.7 um (each bank's origin rounded up as above), the
-5.4 um pack channel, the pack and two core margins, 376.38 um in all.
+height is four banks, the 54 um band, four channels of 2.7 um (each bank's origin rounded up as above), the
+5.4 um pack channel, the pack and two core margins, 403.38 um in all.
 
-**Spine and band.** The top's own logic measured 7,572 um2 at synthesis with 14,377 flip-flops (12,772 in the
-current RTL), about 9,000 um2 once scan and repair are added. The spine offers about 16,000 um2 of rows and the
-band about 5,000 um2. The band holds the merge, the return collector and the crossbar routing, about 3,300 um2
-of cells, at about 60%, which sets its height at 27 um. The bank queues (2,100 flip-flops each) stay in the spine
-beside their banks' west pins.
+**Spine and band.** The top's own logic measured 7,457 um2 at synthesis with 13,452 flip-flops, and 9,640 um2 at
+placement. The band holds the merge, the four bank queues (2,100 flip-flops each) and the return collector,
+about 6,000 um2 of cells, and the spine the request and return registers, address generation, the texel FIFO and
+``u_desc``. A 27 um band left the queues in the spine, far from the merge that writes them, and the top
+overflowed in global routing (see the run records), so the band is 54 um tall: 10,100 um2 of rows at about 60%.
+The top has no utilization target of its own; the floorplan check holds it between 20% and 60%.
 
 **Strip.** The 2,320 L2 port buffers take about 460 um2, which 3.24 um of rows along 292 um hold at about 50%.
 
@@ -222,18 +229,18 @@ by location after global placement. A level's flip-flops are cut into slabs alon
 chain, and each slab is walked in 5.4 um bands in alternate directions. The chains invert at every SDFH, because
 the scan flip-flops have only a QN output.
 
-The top's own logic has 14,377 flip-flops, which four chains cannot hold within the 3,000 limit. The top therefore
+The top's own logic has 13,452 flip-flops, which four chains cannot hold within the 3,000 limit. The top therefore
 keeps chains 0 to 3 for its own flip-flops and puts a segment of its flip-flops in front of every partition
-chain (``scan_in[k]``, top segment, partition chain, ``scan_out[k]``), sized so that all 18 chains come out about
-equally long.
+chain (``scan_in[k]``, top segment, partition chain, ``scan_out[k]``), sized so that all 18 chains come out
+about equally long. The partitions' chain lengths come from their own stitching, kept with their views.
 
-======== ============================ ================
+======== ============================ =================================================
 Chains   Path                         Flip-flops
-======== ============================ ================
-0 to 3   top only                     2,341 each
-4, 5     top segment, ``u_pack``      2,341 each
-6 to 17  top segment, ``u_bankB``     2,341 each
-======== ============================ ================
+======== ============================ =================================================
+0 to 3   top only                     2,304 each
+4, 5     top segment, ``u_pack``      about 1,262 in the top and 1,041 in the pack
+6 to 17  top segment, ``u_bankB``     about 143 in the top and 2,161 in the bank
+======== ============================ =================================================
 
 Building
 --------
@@ -245,8 +252,11 @@ database in ``build/flow/LEVEL/`` (``synth.v``, ``floorplan.odb``, ``tap.odb``, 
 changed. A partition's ``views/`` folder holds the abstract and the slow-corner timing model that the top reads,
 so the top waits for both partitions. Use ``make -j2`` at most, because every job runs four threads.
 
-``make ci-flow`` takes the bank through global placement and fails on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply, in both modes. ``make check-floorplan`` runs
+``make ci-flow`` takes the bank through global placement and fails on an unconstrained endpoint or output, a
+constraint that matches nothing, an illegal macro or an unconnected supply, in both modes, and then runs the
+floorplan check on the globally placed bank. In shift mode OpenSTA passes no clock edge through a clock gate
+whose SE is held at 1, so the gate sets aside the endpoints whose fan-in starts at a register behind a clock
+gate, prints their number, and fails on any other. ``make check-floorplan`` runs
 ``scripts/check_floorplan.tcl`` on every placed level. ``make ci-gate-catches`` and
 ``make check-floorplan-catches`` feed both checks the bad inputs in ``tests/cases/`` and pass only when each is
 caught.

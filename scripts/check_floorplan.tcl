@@ -41,7 +41,7 @@ set blocked_area 0.0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
-  set blocked_area [expr {$blocked_area + [microns [$box dx]] * [microns [$box dy]]}]
+  set blocked_area [expr {$blocked_area + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]
 lassign $utilization_range low high

@@ -18,15 +18,15 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "sau_bank"
-lef = "build/flow/sau_bank/views/abstract.lef"
+lef = "build/flow/sau_bank/views/sau_bank.lef"
 gds = "build/flow/sau_bank/final.gds"
-lib = { slow = "build/flow/sau_bank/views/timing_slow.lib", fast = "build/flow/sau_bank/views/timing_fast.lib" }
+lib = { slow = "build/flow/sau_bank/views/sau_bank_SS.lib", typical = "build/flow/sau_bank/views/sau_bank_TT.lib", fast = "build/flow/sau_bank/views/sau_bank_FF.lib" }
 
 [[macro]]
 name = "sau_pack"
-lef = "build/flow/sau_pack/views/abstract.lef"
+lef = "build/flow/sau_pack/views/sau_pack.lef"
 gds = "build/flow/sau_pack/final.gds"
-lib = { slow = "build/flow/sau_pack/views/timing_slow.lib", fast = "build/flow/sau_pack/views/timing_fast.lib" }
+lib = { slow = "build/flow/sau_pack/views/sau_pack_SS.lib", typical = "build/flow/sau_pack/views/sau_pack_TT.lib", fast = "build/flow/sau_pack/views/sau_pack_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -77,6 +77,14 @@ set channel [open $setup_report]
 set findings [string trim [read $channel]]
 close $channel
 
+# Add the outputs that no budget reaches, which check_setup leaves out
+foreach port [get_ports -filter "direction == output" *] {
+  set path [find_timing_paths -to $port -path_delay max -unconstrained]
+  if {$path ne "" && [get_property $path slack] eq "INF"} {
+    append findings "\n  [get_full_name $port]"
+  }
+}
+
 # In shift mode, OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so every register behind
 # a gate is unclocked there and its endpoints come out unconstrained. Set those aside and count them.
 if {$mode eq "shift"} {
@@ -95,7 +103,7 @@ if {$mode eq "shift"} {
   set findings [expr {[llength $kept] ? "[llength $kept] unconstrained endpoints:\n[join [lrange $kept 0 19] \n]" : ""}]
 }
 if {$findings ne ""} {
-  fail "check_setup reports:\n$findings"
+  fail "unconstrained endpoints or missing port delays:\n$findings"
 }
 
 # Check each macro's place, grid, orientation and overlaps

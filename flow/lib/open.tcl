@@ -40,10 +40,13 @@ proc read_timing_views {} {
 
 # Open a stage's database with its constraints and wire parasitics
 proc open_stage {stage} {
-  global build design platform_dir min_routing_layer max_routing_layer
+  global build design platform_dir min_routing_layer max_routing_layer dont_use_cells
   read_timing_views
   read_db $build/$stage.odb
   read_flow_constraints
+
+  # Keep repair off the cells that synthesis may not use either
+  set_dont_use $dont_use_cells
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 }

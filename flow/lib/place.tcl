@@ -4,9 +4,10 @@ source flow/lib/open.tcl
 open_stage global_place
 estimate_parasitics -placement
 
-# Repair slew, capacitance, fanout and setup
+# Repair slew, capacitance, fanout and setup, then the slews that setup repair leaves
 repair_design
 repair_timing -setup -repair_tns 100
+repair_design
 
 # Legalize
 detailed_placement

@@ -15,9 +15,9 @@ set core_margin 1.08
 set spine_width 50.004
 set channel_height 2.7
 set pack_channel_height 5.4
-set band_height 27.0
+set band_height 54.0
 set die_width 189.432
-set die_height 376.38
+set die_height 403.38
 set macro_halo 2.0
 set partition_halo 0.54
 set row_halo {0.54 1.35}
@@ -36,7 +36,7 @@ set block_orientations {sau_bank {R0 MX} sau_pack {R0 MY}}
 set macro_orientations {R0 MY}
 
 # Placement
-set place_density 0.55
+set place_density 0.50
 set strap_pitch 5.4
 set mesh_pitch 10.8
 

@@ -1,0 +1,12 @@
+run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,wns_global_route_ps,hold_wns_ps,overflow,drc,record
+bank-1,sau_bank,place,23757,3844,53.7,-164.1,-669632.5,,-6.4,,,scan_enable.rst
+bank-2,sau_bank,place,,3820,53.4,-4.9,-72.5,,-6.3,,,scan_enable.rst
+pack-1,sau_pack,place,29002,3602,58.4,-2.1,-38.0,,-7.7,,,partition_outlines.rst
+pack-2,sau_pack,place,,3586,58.2,11.5,0.0,,-7.6,,,partition_outlines.rst
+bank-3,sau_bank,place,,3787,52.9,-1.3,-2.6,-57.3,-6.4,0,,partition_outlines.rst
+pack-3,sau_pack,place,,3182,51.4,49.5,0.0,,-7.6,,,partition_outlines.rst
+pack-4,sau_pack,place,,3176,57.5,34.5,0.0,-17.3,-7.4,0,,partition_outlines.rst
+top-1,sau,floorplan,,,,,,,,,,bank_orientation.rst
+bank-4,sau_bank,cts,26952,4257,59.5,-23.9,-99.2,,-11.7,,,bank_clock_tree.rst
+bank-5,sau_bank,place,23630,3903,54.7,-7.0,-12.4,-63.6,-6.3,0,,placement.rst
+pack-5,sau_pack,place,26666,3174,57.5,53.9,0.0,17.4,-8.2,0,,placement.rst
