@@ -1,11 +1,11 @@
 Floorplan
 =========
 
-Gouveia-SAU is a die of 189.432 x 403.38 um, about twice as tall as wide (2.13). Requests enter and returns leave on the
-west edge, the four L2 links leave on the east edge, and a 30 x 30 um keep-out fills the north-east corner. The
-top's own logic sits in a spine along the west edge and in a crossbar band that crosses the die between the
-second and third bank. The pack fills a north band beside the keep-out, and the four banks stand in a column
-against the east edge. The flow in ``flow/`` builds every level from these numbers, and
+Gouveia-SAU is a die of 189.432 x 403.38 um, about twice as tall as wide (2.13). Requests enter and returns
+leave on the west edge, the four L2 links leave on the east edge, and a 30 x 30 um keep-out fills the north-east
+corner. The top's own logic sits in a spine along the west edge and in a crossbar band that crosses the die
+between the second and third bank. The pack fills a north band beside the keep-out, and the four banks stand in a
+column against the east edge. The flow in ``flow/`` builds every level from these numbers, and
 ``scripts/check_floorplan.tcl`` holds each placed level to them.
 
 Regions
@@ -70,26 +70,26 @@ Pack partition
 --------------
 
 The pack is 157.032 x 37.8 um and has no macros. All its 1,045 pins lie on its south edge, facing the crossbar
-band, on M3 and M5, between 1 um and 72 um from its west end. That stretch lies above the top's spine and the
+band, on M3 and M5, between 1 um and 80 um from its west end. That stretch lies above the top's spine and the
 west end of ``u_bank0``, so the top routes the pack's wires south through the spine and never has to cross a
-bank, whose M1 to M6 offer no track. The stretch is cut into one part per lane (15.75 um each at four lanes)
+bank, whose M1 to M6 offer no track. The stretch is cut into one part per lane (17.75 um each at four lanes)
 with an 8 um part for the clock, reset, scan and shared control pins in the middle, so that each lane's logic
-gathers above its own texel pins. The 71 um offer about 1,150 places at three tracks on M3 and M5.
+gathers above its own texel pins. The 79 um offer about 1,280 places at three tracks on M3 and M5 (16.2 per um).
 
 Pins
 ----
 
-========== ============================================== ============ ==========================================
-Level      Pins                                           Edge         Layers
-========== ============================================== ============ ==========================================
-``sau``    ``req_*``, ``ret_*``, ``clk``, ``rst_n``,      west         M4, M6; within 75 um of the band's centre
-           ``scan_*``                                                  line (105.05 to 255.05)
-``sau``    ``l2_B_*``                                     east         M4, M6; beside ``u_bankB``
-``sau_bank`` ``xb_*``, ``rt_*``, ``clk``, ``rst_n``,      west         M4, M6
-           ``scan_*``
-``sau_bank`` ``l2_*``                                     east         M4, M6
-``sau_pack`` every pin                                    south        M3, M5
-========== ============================================== ============ ==========================================
+============ ============================================ ======= ================================================
+Level        Pins                                         Edge    Layers
+============ ============================================ ======= ================================================
+``sau``      ``req_*``, ``ret_*``, ``clk``, ``rst_n``,    west    M4, M6; within 75 um of the band's centre line
+             ``scan_*``                                           (105.05 to 255.05)
+``sau``      ``l2_B_*``                                   east    M4, M6; beside ``u_bankB``
+``sau_bank`` ``xb_*``, ``rt_*``, ``clk``, ``rst_n``,      west    M4, M6
+             ``scan_*``
+``sau_bank`` ``l2_*``                                     east    M4, M6
+``sau_pack`` every pin                                    south   M3, M5; 1 to 80 um from the west end
+============ ============================================ ======= ================================================
 
 Pins stand at least three tracks apart. Within its edge, each pin is placed against a first placement of the
 cells. The top's 1,625 west pins need 134 um at three tracks on both layers (6.9 pins per um on M4 and 5.2 on M6),
@@ -106,9 +106,11 @@ Routing layers
 --------------
 
 Partitions route signals on M2 to M6 and have their power pins on M6. The top routes signals on M2 to M7, with
-clock nets on M4 and above. M7, the top's highest signal layer, runs north to south, so the pack's wires go to
-the crossbar band on M7 over ``u_bank0`` and ``u_bank1``, and every east-to-west route uses the spine, the band
-or a channel. M8 and M9 carry power only.
+clock nets on M4 and above. M8 and M9 carry power only. A partition blocks M1 to M6, so only M7, which runs north
+to south, crosses it. Every east-to-west route therefore uses the spine, the band or a channel, and the pack's
+wires run south through the spine. With the pack's pins above the banks, its wires would have needed east-west
+runs across ``u_bank0`` to reach the top's cells in the spine, and global routing overflowed 22,022 times there
+(see the run records); with the pins above the spine it overflows 1,467 times in all, spread over M2 to M7.
 
 Clocking
 --------
@@ -158,27 +160,30 @@ are placed. At 53% the rows must offer 7,130 um2. The macro row with its halos t
 (77.8 x 35.6 um, less the two data channels that keep their rows), so the core needs 9,340 um2. The bank's width
 is the die's less the spine and the strip (131.87 um of core), which gives a core 70.8 um tall, rounded up to
 71.01 um (263 rows), and a bank of 134.028 x 73.17 um. The first placement measured 3,787 um2 of cells in
-7,155 um2 of rows (52.9%). The current RTL has 6,484 flip-flops and measures 3,903 um2 in 7,138 um2 (54.7%),
-which the floorplan check still accepts (53% plus or minus 2.5 points).
+7,155 um2 of rows (52.9%). The current RTL has 6,484 flip-flops and measures 3,943 um2 in 7,138 um2 (55.2%),
+which the floorplan check still accepts (53% plus or minus 2.5 points). Nine more rows (75.6 um) would bring it
+back to 53%.
 
 **Pack.** Synthesis gives 3,109 um2, of which 192 um2 are buffers. The swap of 2,081 flip-flops adds 152 um2, and
 taps and repair bring the placed area to about 3,180 um2, so at 58% the rows must offer 5,480 um2. The pack's
 width is the north band's less the keep-out and a gap of about 1.3 um (154.87 um of core), so its core is
 35.4 um tall, rounded up to 35.64 um (132 rows), and the pack 157.032 x 37.8 um. The placement measured
-3,176 um2 of cells in 5,520 um2 of rows (57.5%).
+3,184 um2 of cells in 5,520 um2 of rows (57.7%).
 
 **Die.** The width is the spine (50.004 um), a bank (134.028 um), the strip (3.24 um) and two core margins. The
 height is four banks, the 54 um band, four channels of 2.7 um (each bank's origin rounded up as above), the
 5.4 um pack channel, the pack and two core margins, 403.38 um in all.
 
-**Spine and band.** The top's own logic measured 7,457 um2 at synthesis with 13,452 flip-flops, and 9,640 um2 at
-placement. The band holds the merge, the four bank queues (2,100 flip-flops each) and the return collector,
-about 6,000 um2 of cells, and the spine the request and return registers, address generation, the texel FIFO and
-``u_desc``. A 27 um band left the queues in the spine, far from the merge that writes them, and the top
-overflowed in global routing (see the run records), so the band is 54 um tall: 10,100 um2 of rows at about 60%.
-The top has no utilization target of its own; the floorplan check holds it between 20% and 60%.
+**Spine and band.** The top's own logic measured 7,457 um2 at synthesis with 13,452 flip-flops, and 9,003 um2 at
+placement (34.7% of the 25,950 um2 of rows that the partitions leave). The band holds the merge, the four bank
+queues (2,100 flip-flops each) and the return collector, about 6,000 um2 of cells, and the spine the request and
+return registers, address generation, the texel FIFO and ``u_desc``. With a 27 um band the queues went to the
+spine, far from the merge that writes them, and the top overflowed in global routing (see the run records), so
+the band is 54 um tall and offers about 10,000 um2 of rows. The top has no utilization target of its own; the
+floorplan check holds it between 20% and 60%.
 
-**Strip.** The 2,320 L2 port buffers take about 460 um2, which 3.24 um of rows along 292 um hold at about 50%.
+**Strip.** The 2,320 L2 port buffers, which the flow does not insert yet, will take about 460 um2, which
+3.24 um of rows along 358 um hold at about 40%.
 
 Port budgets, version 1
 -----------------------
@@ -207,7 +212,7 @@ bank ``scan_en``,   west edge to the  200 um    470 + 203 + 30                  
 ``scan_in`` in      bank
 bank ``scan_out``   bank to the west  200 um    530 + 203 + 30                                770
 out                 edge
-pack ``pk_in_*``,   band to the       250 um    60 + 100 (lane select) + 270 + 30             460
+pack ``pk_in_*``,   spine to the      250 um    60 + 100 (lane select) + 270 + 30             460
 ``rst_n`` in        pack's south edge
 pack ``pk_out_*``   pack to the band  250 um    270 + 250 (merge and queue write)             570
 out                                             + 20 + 30
@@ -251,6 +256,7 @@ database in ``build/flow/LEVEL/`` (``synth.v``, ``floorplan.odb``, ``tap.odb``, 
 ``global_place.odb``, ``place.odb``). Make restarts from the first stage whose scripts, settings or constraints
 changed. A partition's ``views/`` folder holds the abstract and the slow-corner timing model that the top reads,
 so the top waits for both partitions. Use ``make -j2`` at most, because every job runs four threads.
+``make pictures`` draws each placed level into ``runs/LEVEL_place.png``.
 
 ``make ci-flow`` takes the bank through global placement and fails on an unconstrained endpoint or output, a
 constraint that matches nothing, an illegal macro or an unconnected supply, in both modes, and then runs the

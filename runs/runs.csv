@@ -10,3 +10,11 @@ top-1,sau,floorplan,,,,,,,,,,bank_orientation.rst
 bank-4,sau_bank,cts,26952,4257,59.5,-23.9,-99.2,,-11.7,,,bank_clock_tree.rst
 bank-5,sau_bank,place,23630,3903,54.7,-7.0,-12.4,-63.6,-6.3,0,,placement.rst
 pack-5,sau_pack,place,26666,3174,57.5,53.9,0.0,17.4,-8.2,0,,placement.rst
+top-2,sau,place,,,,-491.8,-212868.8,,-484.4,8693,,top_placement.rst
+top-3,sau,place,55227,,,-134.1,-5826.3,-1206.5,-22.5,10956,,top_placement.rst
+top-4,sau,place,55243,,,1.6,0.0,-601.1,-32.6,22022,,top_placement.rst
+top-5,sau,place,59536,,,-68.8,-1214.7,-1103.0,-32.6,42747,,top_placement.rst
+top-6,sau,place,54666,,,-2.6,-7.7,-30.1,-32.6,1806,,top_placement.rst
+bank-6,sau_bank,place,23667,3943,55.2,-2.4,-3.9,-54.6,-6.3,0,,placement.rst
+pack-6,sau_pack,place,26670,3184,57.7,47.2,0.0,-0.9,-7.4,0,,placement.rst
+top-7,sau,place,54628,9003,34.7,-0.0,-0.0,-289.3,-32.7,1467,,placement.rst

@@ -24,7 +24,7 @@ set pin_sides {
 }
 set pin_layers {M3 M5}
 # The pins keep to the part of the edge above the top's spine and the west end of u_bank0
-set pin_span {1.0 72.0}
+set pin_span {1.0 80.0}
 set power_pin_layer M6
 set partition_orientations {R0 MY}
 set block_orientations {}
