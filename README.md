@@ -17,9 +17,8 @@ The design is **not signed off**. Every level is synthesized at full size and pl
 trees, routing, GDS and the full `signoff` runs are the next stage of work. RTL is not frozen.
 
 The table holds the specification's targets against what has been measured so far. Figures come from the runs
-named in `runs/runs.csv` and `runs/top_placement.rst`, on RTL and flow as of commit `5e4b707`, except the top's
-placement figures, which come from its run 4, one floorplan change before that commit (run 5 adds the region
-that holds the pack's interface cells in the crossbar band and had not finished). Every timing figure is at SS
+named in `runs/runs.csv` and `runs/top_placement.rst`, on RTL and flow as of the commit that moved the pack's pins above
+the spine (runs bank-6, pack-6 and top-7). Every timing figure is at SS
 with 5% derates, 35 ps uncertainty and an ideal clock, and rests on the register files' typical-only timing
 view, so it is an estimate.
 
@@ -29,12 +28,12 @@ view, so it is an estimate.
 | Bank: cells (first synthesis) | 19,000 estimate, 57,000 cap | 21,428 cells, 6,484 flip-flops, 5 macros | `signoff --only size` |
 | Pack: cells (first synthesis), `LANES` | 22,000 estimate at 4 lanes, 66,000 cap | 27,758 cells at `LANES` = 4 (34,897 at 5, 41,575 at 6) | `signoff --only size` |
 | Top's own logic: cells | 13,000 estimate, 39,000 cap | 41,341 cells (46,600 with buffers) | `signoff --only size`, **open** |
-| Bank: outline, utilization | 53% | 134.028 x 73.17 um, 54.7% | `runs/runs.csv` bank-5 |
-| Pack: outline, utilization | 58% | 57.5% | `runs/runs.csv` pack-5 |
+| Bank: outline, utilization | 53% | 134.028 x 73.17 um, 55.2% | `runs/runs.csv` bank-6 |
+| Pack: outline, utilization | 58% | 57.7% | `runs/runs.csv` pack-6 |
 | Die | about twice as tall as wide | 189.432 x 403.38 um | `doc/floorplan.rst` |
-| Bank: placed WNS / TNS | WNS no worse than about -60 ps | -7.0 / -12.4 ps (-63.6 ps with global-route parasitics) | bank-5 |
-| Pack: placed WNS / TNS | as above | +53.9 / 0 ps (+17.4 ps with global-route parasitics) | pack-5 |
-| Top: placed WNS / TNS | as above | +1.6 / 0 ps, but -601 ps and 22,022 overflows at global route | top run 4, **open** |
+| Bank: placed WNS / TNS | WNS no worse than about -60 ps | -2.4 / -3.9 ps (-54.6 ps with global-route parasitics) | bank-6 |
+| Pack: placed WNS / TNS | as above | +47.2 / 0 ps (-0.9 ps with global-route parasitics) | pack-6 |
+| Top: placed WNS / TNS | as above | 0 / 0 ps, but -289 ps and 1,467 overflows at global route | top-7, **open** |
 | Scan chains | at most 3,000 flip-flops each | 18 chains of 2,301 to 2,304 | `build/flow/sau/scan_chains.txt` |
 | Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles (workload columns chosen for even banks; worst columns 2.07) | `test=workload` |
 | Independent atomics | 4 per cycle | 4.000 | `test=workload` |
@@ -45,8 +44,9 @@ view, so it is an estimate.
 | Coverage | 90% of lines and branches | top 99.9% / 99.9%, bank and pack 100% | `signoff --only coverage` |
 | SLVT share, IR drop, flat port slack, hold at FF | see the specification | not measured yet | next stage |
 
-Open items: the top's own logic is over its size cap (`signoff/pending`), the top's wires from the merge and the
-pack to the bank queues overflow global routing, the worst image columns at the common widths run at 2.07 cycles
+Open items: the top's own logic is over its size cap (`signoff/pending`), the top's global route still overflows
+and misses timing on a few long wires (no repair after global routing yet), the pack's pins sit on the first
+80 um of its south edge above the spine rather than above the banks as first planned (`runs/top_placement.rst`), the worst image columns at the common widths run at 2.07 cycles
 a store, clock trees, routing, GDS, partition views per corner, flat timing and the whole `signoff` runs are not
 done, and the scan shift simulation through the 18 chains is not written.
 
