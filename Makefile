@@ -29,8 +29,19 @@ flow: $(LEVELS)
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
-$(PARTITIONS): %: $(BUILD)/%/place.odb $(BUILD)/%/views/done
-sau: $(BUILD)/sau/place.odb
+$(LEVELS): %: $(BUILD)/%/final.gds $$(if $$(filter-out sau,$$*),$(BUILD)/%/views/done)
+
+# Content stamps: a stamp is rewritten only when its file's content changes, so that a fresh checkout, whose
+# files all carry new dates, rebuilds only the stages whose inputs differ
+HASH := $(BUILD)/hash
+hash = $(patsubst %,$(HASH)/%.md5,$(1))
+
+$(HASH)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
 
 # Kit Liberty files, unzipped once into the build folder
 $(BUILD)/lib/.unzipped:
@@ -42,46 +53,88 @@ $(BUILD)/lib/.unzipped:
 	touch $@
 
 # Scripts and settings that every stage reads
-COMMON = flow/lib/platform.tcl flow/lib/open.tcl flow/$$*/setup.tcl
+COMMON = $$(call hash,flow/lib/platform.tcl flow/lib/open.tcl flow/$$*/setup.tcl)
+CORNERS = $$(call hash,flow/lib/corners.tcl)
+FUNC_SDC = $$(call hash,constraints/$$*_func.sdc)
 PARTITION_VIEWS = $$(if $$(filter sau,$$*),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/done))
 
 run_stage = mkdir -p $(@D) && FLOW_LEVEL=$* FLOW_BUILD=$(@D) \
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(@D)/$(1).log flow/lib/$(1).tcl
 
 # Synthesis
-$(BUILD)/%/synth.v: $(RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl | $(BUILD)/lib/.unzipped
+$(BUILD)/%/synth.v: $(call hash,$(RTL) flow/lib/synth.tcl flow/lib/platform.tcl) $$(call hash,flow/$$*/setup.tcl) \
+		| $(BUILD)/lib/.unzipped
 	mkdir -p $(@D)
 	FLOW_LEVEL=$* FLOW_BUILD=$(@D) $(YOSYS) -q -l $(@D)/synth.log -c flow/lib/synth.tcl
 
 # Floorplan: scan flip-flops, outline, macros, partitions, blockages and pins
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl flow/%/floorplan.tcl \
-		constraints/%_func.sdc $(COMMON) $(PARTITION_VIEWS)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call hash,flow/lib/floorplan.tcl flow/lib/scan.tcl) \
+		$$(call hash,flow/$$*/floorplan.tcl) $(FUNC_SDC) $(COMMON) $(PARTITION_VIEWS)
 	$(call run_stage,floorplan)
 
 # Tap cells and end caps
-$(BUILD)/%/tap.odb: $(BUILD)/%/floorplan.odb flow/lib/tap.tcl $(COMMON)
+$(BUILD)/%/tap.odb: $(BUILD)/%/floorplan.odb $(call hash,flow/lib/tap.tcl) $(COMMON)
 	$(call run_stage,tap)
 
 # Power grid
-$(BUILD)/%/pdn.odb: $(BUILD)/%/tap.odb flow/lib/pdn.tcl $(COMMON)
+$(BUILD)/%/pdn.odb: $(BUILD)/%/tap.odb $(call hash,flow/lib/pdn.tcl) $(COMMON)
 	$(call run_stage,pdn)
 
 # Global placement and scan stitching
-$(BUILD)/%/global_place.odb: $(BUILD)/%/pdn.odb flow/lib/global_place.tcl flow/lib/scan.tcl constraints/%_func.sdc $(COMMON)
+$(BUILD)/%/global_place.odb: $(BUILD)/%/pdn.odb $(call hash,flow/lib/global_place.tcl flow/lib/scan.tcl) $(FUNC_SDC) \
+		$(COMMON)
 	$(call run_stage,global_place)
 
 # Repair, detailed placement and reports
-$(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb flow/lib/place.tcl constraints/%_func.sdc $(COMMON)
+$(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb $(call hash,flow/lib/place.tcl) $(FUNC_SDC) $(COMMON)
 	$(call run_stage,place)
 
-# Clock tree, with setup and hold repair; not part of the placement flow yet
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/lib/cts.tcl flow/%/clock.tcl constraints/%_func.sdc $(COMMON)
+# Port buffers, clock tree, and setup and hold repair against the SDC read again after the tree
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(call hash,flow/lib/cts.tcl) $$(call hash,flow/$$*/clock.tcl) $(FUNC_SDC) \
+		$(CORNERS) $(COMMON)
 	$(call run_stage,cts)
 
-# Abstract and timing views of a placed partition, read by the top
-$(BUILD)/%/views/done: $(BUILD)/%/place.odb flow/lib/views.tcl constraints/%_func.sdc $(COMMON)
-	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(BUILD)/$*/views.log \
-	  flow/lib/views.tcl
+# Global routing with repair on routed parasitics
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(call hash,flow/lib/grt.tcl) $(FUNC_SDC) $(CORNERS) $(COMMON)
+	$(call run_stage,grt)
+
+# Detailed routing
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb $(call hash,flow/lib/route.tcl) $(COMMON)
+	$(call run_stage,route)
+
+# Fill, netlist, DEF and extracted parasitics
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(call hash,flow/lib/final.tcl) $(FUNC_SDC) $(CORNERS) $(COMMON)
+	$(call run_stage,final)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	test -s $@
+
+# Stream the layout, with the kit's cells and the partitions' own layouts merged in
+KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+CELL_LEFS = $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS = $(foreach tag,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LEVEL_LEFS = $$(if $$(filter sau,$$*),$(KIT)/lef/fakeregfile_64x64.lef $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef),$(KIT)/lef/fakeregfile_128x64.lef)
+LEVEL_GDS = $$(if $$(filter sau,$$*),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
+
+$(BUILD)/%/klayout.lyt: $(BUILD)/%/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEVEL_LEFS) --reference-dir $(@D)
+
+# The register files have no layout; signoff treats them as black boxes
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/klayout.lyt $(LEVEL_GDS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) $(LEVEL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+
+# Abstract and timing views of a routed partition, read by the top, one corner a session
+$(BUILD)/%/views/done: $(BUILD)/%/final.odb $(call hash,flow/lib/views.tcl) $(FUNC_SDC) $(COMMON)
+	for corner in SS TT FF; do \
+	  FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	    -log $(BUILD)/$*/views_$$corner.log flow/lib/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*.lib
 	touch $@
 
 # Layout pictures of the placed levels for the run records
@@ -131,6 +184,72 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 	  FLOW_LEVEL=$$level FLOW_BUILD=$(BUILD)/$$level $(OPENROAD) -exit -no_init -threads 1 \
 	    -log $(BUILD)/$$level/check_floorplan.log scripts/check_floorplan.tcl || exit 1; \
 	done
+
+# Physical targets of every level's final database, and the IR shares of the levels' signoff runs
+.PHONY: physical physical-catches
+physical: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) signoff-runs
+	status=0; \
+	for level in $(LEVELS); do \
+	  FLOW_LEVEL=$$level FLOW_BUILD=$(BUILD)/$$level $(OPENROAD) -exit -no_init -threads 1 \
+	    -log $(BUILD)/$$level/physical.log scripts/report_physical.tcl || status=1; \
+	done; \
+	python3 scripts/ir_share.py --runs build/signoff || status=1; \
+	exit $$status
+
+# Show that the physical report and the IR shares fail on each bad input in tests/cases
+physical-catches: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	OPENROAD=$(OPENROAD) bash tests/cases/physical_catches.sh place
+
+# Flat timing of the top with its partitions expanded, both modes at both corners, on signoff's netlists and
+# extracted parasitics
+FLAT_SOURCE ?= signoff
+.PHONY: flat-timing flat-timing-catches
+flat-timing: signoff-runs
+	bash scripts/flat_timing.sh --source $(FLAT_SOURCE)
+
+# Show that flat timing fails on each bad input in tests/cases
+flat-timing-catches:
+	bash scripts/flat_timing.sh --source $(FLAT_SOURCE) --catches
+
+# Scan shift simulation of the top on the final gate-level netlists of every level, and its failure on a broken copy
+FINAL_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+.PHONY: scan-shift scan-shift-catches
+scan-shift: $(FINAL_NETLISTS)
+	tests/scan/run.sh $(FINAL_NETLISTS)
+
+scan-shift-catches: $(FINAL_NETLISTS)
+	tests/scan/catches.sh $(FINAL_NETLISTS)
+
+# Sign-off of every level, partitions first, since the top's run reads theirs. A run's verdict is kept in its
+# log, and the summary fails unless every level passed or is open only on its pending rows.
+SIGNOFF_CORES ?= 8
+.PHONY: signoff signoff-runs signoff-summary
+signoff: signoff-runs physical flat-timing scan-shift
+	$(MAKE) signoff-summary
+
+signoff-runs: build/signoff/sau/report.json
+
+build/signoff/sau_bank/report.json build/signoff/sau_pack/report.json: build/signoff/%/report.json: \
+		$(BUILD)/%/final.gds $(BUILD)/%/views/done
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_CORES) > build/signoff/$*.log 2>&1 || true
+	tail -n 1 build/signoff/$*.log
+	test -s $@
+
+build/signoff/sau/report.json: $(BUILD)/sau/final.gds build/signoff/sau_bank/report.json \
+		build/signoff/sau_pack/report.json
+	signoff run signoff/sau.toml --record -j $(SIGNOFF_CORES) > build/signoff/sau.log 2>&1 || true
+	tail -n 1 build/signoff/sau.log
+	test -s $@
+
+signoff-summary:
+	status=0; \
+	for level in $(LEVELS); do \
+	  verdict=$$(tail -n 1 build/signoff/$$level.log); \
+	  echo "$$level: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
 
 # Targets of the other parts of the project (test, model, bench) go below this line
 

@@ -1,7 +1,13 @@
 # Clock tree stage
 
 source flow/lib/open.tcl
-open_stage place
+source flow/lib/corners.tcl
+read_corner_views
+read_db $build/place.odb
+read_flow_constraints
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Disconnect the clock pins of every register file, and return each pin with its net
 proc detach_macro_clocks {} {
@@ -17,10 +23,13 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Give each register file a clock buffer beside the nearest leaf buffer of the tree below its former net
-# The buffer takes the leaf buffer's input, so the register file is clocked with the flip-flops of that leaf.
+# Give each register file a clock buffer of its own beside its clock pins, fed from the input of the nearest leaf
+# buffer of the tree below its former net. A buffer beside the leaf instead left 90 ps of wire ahead of the pins
+# at FF and clocked the register files 130 ps after the flip-flops that write them.
 proc attach_macro_clocks {detached} {
+  global macro_halo
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set pins_of {}
   foreach {iterm net} $detached {
     dict lappend pins_of [[$iterm getInst] getName] $iterm $net
@@ -29,7 +38,7 @@ proc attach_macro_clocks {detached} {
     lassign $pins first_pin net
     set macro_box [[$first_pin getInst] getBBox]
 
-    # Find the nearest leaf buffer
+    # Find the leaf buffer nearest the macro
     set nearest ""
     foreach leaf [clock_leaf_nets $net] {
       foreach driver [$leaf getITerms] {
@@ -44,10 +53,17 @@ proc attach_macro_clocks {detached} {
       }
     }
 
-    # Add a buffer of the same master on the leaf buffer's input, beside it, and move the pins onto its output
+    # Place the new buffer just outside the halo, level with the first clock pin, on the pin's side
+    set pin_box [$first_pin getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {round(($macro_halo + 0.5) * $units)}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - $gap - [[$nearest getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $gap}]
+    }
     set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_clock]
-    lassign [$nearest getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     set clock_net [odb::dbNet_create $block ${name}_clock]
@@ -56,7 +72,7 @@ proc attach_macro_clocks {detached} {
     foreach {iterm former} $pins {
       $iterm connect $clock_net
     }
-    puts "Clock: $name on a buffer beside [$nearest getName]"
+    puts "Clock: $name on a buffer at its clock pin, fed beside [$nearest getName]"
   }
 }
 
@@ -83,18 +99,25 @@ proc clock_leaf_nets {net} {
   return $leaves
 }
 
+# Buffer every port but the clock, and legalize the buffers
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Build the level's tree
 source flow/$level/clock.tcl
-set_propagated_clock [all_clocks]
 
 # Time against the built tree, so that port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_flow_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold, and legalize
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Repair setup at SS, then hold at FF with a margin for flat timing, and legalize
+repair_design
+if {[llength $setup_repair_options]} {
+  repair_timing -setup {*}$setup_repair_options
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
 detailed_placement
 check_placement -verbose
 
@@ -103,20 +126,4 @@ global_connect
 
 write_db $build/cts.odb
 
-# Report timing and the tree
-set reports $build/reports
-estimate_parasitics -placement
-sta::redirect_file_begin $reports/cts_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 10 -digits 1
-sta::redirect_file_end
-sta::redirect_file_begin $reports/cts_summary.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-report_clock_min_period
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-report_cell_usage
-sta::redirect_file_end
+report_stage cts

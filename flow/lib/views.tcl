@@ -1,23 +1,39 @@
-# Partition views for the top
+# Partition views for the top, one corner a session
 
 source flow/lib/open.tcl
-open_stage place
-estimate_parasitics -placement
+set kit_corner $::env(FLOW_CORNER)
+source $platform_dir/liberty_suppressions.tcl
+foreach flavor $flavors {
+  foreach file [liberty_files $kit_corner $flavor] {
+    read_liberty $file
+  }
+}
+foreach macro $macros {
+  read_liberty [macro_liberty $macro]
+}
+read_db $build/final.odb
 
-# Write the abstract and the slow-corner timing model
-file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-write_timing_model -library_name ${design}_SS -cell_name $design $build/views/$design.lib
-
-# Drop the model's clock tree path arcs, which before the tree is built hold the delay of the unbuffered clock net
-set channel [open $build/views/$design.lib]
-set model [read $channel]
+# Read the constraints without the driving cells, which the model would add into every arc, and with scan_en
+# free, so that the model holds the scan paths that shift mode times at the top
+set views $build/views
+file mkdir $views
+set channel [open constraints/${design}_func.sdc]
+set constraints [regsub -all -line {^(set_driving_cell|set_case_analysis) .*$} [read $channel] {}]
 close $channel
-set dropped [regsub -all {\n\s*timing\(\) \{\n\s*timing_sense : positive_unate;\n\s*timing_type : (min|max)_clock_tree_path;\n\s*cell_rise\(scalar\) \{\n[^\}]*\}\n\s*cell_fall\(scalar\) \{\n[^\}]*\}\n\s*\}} $model "" model]
-set channel [open $build/views/$design.lib w]
-puts -nonewline $channel $model
+set channel [open $views/views.sdc w]
+puts $channel $constraints
 close $channel
-puts "Views: dropped $dropped clock tree path arcs"
+set ::clock_tree_built 1
+read_sdc $views/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
-# Keep the chain lengths with the views, for the top's scan stitching
-file copy -force $build/scan_chains.txt $build/views/scan_chains.txt
+# Model the partition at this corner, with the clock's source latency left to the top
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$kit_corner -cell_name $design $views/${design}_$kit_corner.lib
+
+# Write the abstract once, with the slow corner
+if {$kit_corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  file copy -force $build/scan_chains.txt $views/scan_chains.txt
+}

@@ -40,6 +40,12 @@ set place_density 0.50
 set strap_pitch 5.4
 set mesh_pitch 10.8
 
+# Repair after the clock tree
+# Setup is not repaired after the tree. The top's worst paths are clock-gate enables behind the issue stage's
+# stall, with about 1 ns of logic, which repair cannot close, and a repair of the worst endpoint alone had not
+# ended after 16 minutes.
+set setup_repair_options {}
+
 # Scan: chains 0 to 3 hold the top's own flip-flops, and chains 4 to 17 start with a segment of them in front of
 # a partition's chain, so that no chain exceeds the limit
 set scan_chains 18
