@@ -365,3 +365,125 @@ Limits of the testbench
   chosen, as described above.
 * The simulation is two-state. Unknown values after reset are the subject of the separate four-state
   simulation.
+
+Scan shift simulation
+---------------------
+
+The scan shift simulation shifts data through all 18 chains of ``sau`` on the gate-level netlists. The top's
+netlist is linked to the netlists of ``sau_bank`` (for ``u_bank0`` to ``u_bank3``) and ``sau_pack`` (for
+``u_pack``) and to the register file models in ``macros/``, so that every chain is simulated end to end through
+the partition it passes. The testbench ``tests/scan/sau_scan_tb.sv`` holds ``scan_en`` high, drives every other
+input low, measures the length of each chain and of its part inside a partition, and checks that two patterns
+come out of every chain unchanged.
+
+Running
+~~~~~~~
+
+Run the simulation from the repository root::
+
+    tests/scan/run.sh
+
+Without arguments, the script writes the three netlists from each level's ``place.odb`` with OpenROAD, leaving
+out taps, fillers and decaps. To simulate other netlists, such as the final ones, give them in the order top,
+bank, pack::
+
+    tests/scan/run.sh build/flow/sau/final.v build/flow/sau_bank/final.v build/flow/sau_pack/final.v
+
+The expected lengths are read from the ``scan_chains.txt`` file that the flow writes for each level. Set
+``SCAN_CHAINS_SAU``, ``SCAN_CHAINS_BANK`` or ``SCAN_CHAINS_PACK`` to read them from elsewhere. Outputs go to
+``build/scan_sim/`` (``SCAN_BUILD`` changes it). The script prints its steps and the testbench's table, and
+ends with ``SCAN PASS`` and status 0 only when every check passed.
+
+A run takes about 4.5 minutes with two threads. Nearly all of it is the Verilator build, because
+``scan_en`` is a constant in the testbench and Verilator removes the functional logic behind the scan
+multiplexers, so the 12,000 edges simulate in under a second.
+
+Cell models
+~~~~~~~~~~~
+
+The script collects the cells that the netlists use and builds their models at run time with Yosys
+``read_liberty`` from the kit's typical-corner Liberty files of the flavors that occur. Liberty gives the
+integrated clock gate no function, so ``tests/scan/scan_icg.sv`` models it as a latch that is open while the
+clock is low and holds ``ENA`` or ``SE``, ANDed with the clock. The script wraps it once for every clock gate
+cell in the netlists, and stops if any cell has no model.
+
+Sequence and checks
+~~~~~~~~~~~~~~~~~~~
+
+A chain's length is the number of rising edges from the edge that captures a marker at ``scan_in[i]`` to the
+edge after which it appears at ``scan_out[i]``. The kit's scan flip-flop has only ``QN``, so each flip-flop
+inverts, and after zeros have filled a chain its ``scan_out`` must equal its length modulo 2.
+
+========= ========== ========= ====================================================================
+Phase     Edges      ``rst_n`` Data on every ``scan_in``
+========= ========== ========= ====================================================================
+Fill      L + 64     low       Zeros
+Marker    L + 65     low       One edge of ones, then zeros
+Pattern   L + 64     low       0011 repeated
+Pattern   L + 64     high      A random sequence of its own for each chain (xorshift, fixed seeds)
+Drain     L + 64     high      Zeros
+========= ========== ========= ====================================================================
+
+``L`` is the longest expected chain. Chains 4 and 5 pass through ``u_pack``, and chains 6 to 17 through the
+banks, three each in order, as the interface document's Scan section gives. For these, the marker is also timed
+at the partition's ``scan_in`` and ``scan_out`` pins, which gives the top segment and the partition's own chain.
+
+========================== =================================================================================
+Check                      Rule
+========================== =================================================================================
+Known outputs              No ``scan_out`` bit is unknown after the fill, nor in a checked window
+Marker                     The marker reaches every ``scan_out`` within L + 64 edges
+Length                     Equals the top's ``scan_chains.txt``
+Partition chain            The partition's part equals its own ``scan_chains.txt``, and the marker leaves the
+                           partition's ``scan_out`` at the same edge as the top's
+Polarity                   ``scan_out`` after the fill equals the length modulo 2
+Patterns                   Every bit of both patterns leaves ``scan_out`` exactly one length after it entered,
+                           inverted when the chain inverts
+========================== =================================================================================
+
+Results
+~~~~~~~
+
+On the placed netlists, every chain matched the flow's lengths and passed both patterns, with the state before
+the fill drawn from Verilator seeds 1, 2, 7 and 99.
+
+============== ========== =========== =============== ====== =======
+Chains         Partition  Top segment Partition chain Length Inverts
+============== ========== =========== =============== ====== =======
+0, 1, 2, 3     none       2,304       none            2,304  no
+4              u_pack     1,264       1,040           2,304  no
+5              u_pack     1,260       1,041           2,301  yes
+6, 9, 12, 15   u_bank0-3  142         2,162           2,304  no
+7, 10, 13, 16  u_bank0-3  142         2,162           2,304  no
+8, 11, 14, 17  u_bank0-3  144         2,160           2,304  no
+============== ========== =========== =============== ====== =======
+
+Failure demonstration
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/scan/catches.sh`` runs the simulation on a copy of the top's netlist in which
+``tests/scan/break_netlist.py`` has made two faults. It traces the chains from ``scan_in`` through buffers,
+exchanges the scan inputs of the flip-flops at depth 1,000 of chains 0 and 1, and cuts chain 3 at the same
+depth by leaving that flip-flop's scan input undriven. The exchange keeps both lengths at 2,304 and passes the
+marker and 0011, which are the same on every chain, so only the random pattern shows it. The script requires a
+failed run with exactly these lines, and no failure on another chain::
+
+    scan: FAIL chain 3: no marker
+    scan: FAIL chain 0: 1164 of 2368 bits of the random pattern wrong
+    scan: FAIL chain 1: 1164 of 2368 bits of the random pattern wrong
+    SCAN FAIL: 3 checks failed
+
+Limits
+~~~~~~
+
+The simulation has no delays, so it proves connection and order, not shift timing. Hold on the shift paths
+belongs to static timing in ``shift`` mode. With ``scan_en`` high the functional logic is never captured, so
+the capture cycle is not simulated either.
+
+Verilator has two states. An undriven net reads as zero and the state before the fill is random, so an unknown
+shows as a missing marker or as wrong pattern bits, never as ``x``. For a four-state run, set
+``SCAN_SIMULATOR=icarus``. It runs the same testbench in Icarus up to the length table (``+lengths_only``) and
+leaves the patterns to the Verilator run, because Icarus evaluates the functional logic at every edge. The fill
+took 5 minutes on an idle machine and 8 to 9 minutes under layout load, and the whole run can take up to an
+hour. On the placed netlists, a four-state run gave the table above with no unknown ``scan_out``. On the
+broken netlist it reports the cut chain as ``scan: FAIL chain 3: scan_out is unknown after 2368 zeros``.

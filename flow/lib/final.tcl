@@ -4,8 +4,13 @@ source flow/lib/open.tcl
 source flow/lib/corners.tcl
 open_corner_stage route
 
-# Fill every free site, so that the wells and rails run unbroken; no decap, which could break spacing to wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every free site with fill of each threshold flavor, so that wells, implants and rails run unbroken
+# Decap cells are left out, because cells added after routing can break spacing to wires.
+set fillers {}
+foreach flavor $flavors {
+  lappend fillers FILLER_ASAP7_75t_[flavor_tag $flavor] FILLERxp5_ASAP7_75t_[flavor_tag $flavor]
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -17,5 +22,8 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
 # Extract, and report timing at both corners on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
+if {![file exists $build/final.spef] || [file size $build/final.spef] == 0} {
+  error "extraction wrote no parasitics"
+}
 report_stage final
 check_antennas -report_file $build/reports/final_antennas.rpt
