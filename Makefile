@@ -137,12 +137,16 @@ $(BUILD)/%/views/done: $(BUILD)/%/final.odb $(call hash,flow/lib/views.tcl) $(FU
 	cp $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*.lib
 	touch $@
 
-# Layout pictures of the placed levels for the run records
-pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+# Layout pictures of the placed and the finished levels for the run records
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png runs/$(level)_final.png)
 
 runs/%_place.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
-	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_PICTURE=$@ FLOW_PIXELS_PER_UM=$(if $(filter sau,$*),2,4) \
+	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=place FLOW_PIXELS_PER_UM=$(if $(filter sau,$*),2,4) \
 	  $(OPENROAD) -exit -no_init -threads 1 -log $(BUILD)/$*/picture.log flow/lib/picture.tcl
+
+runs/%_final.png: $(BUILD)/%/final.odb flow/lib/picture.tcl
+	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=final FLOW_PIXELS_PER_UM=$(if $(filter sau,$*),2,4) \
+	  $(OPENROAD) -exit -no_init -threads 1 -log $(BUILD)/$*/picture_final.log flow/lib/picture.tcl
 
 # Continuous integration: the bank through global placement, held to its constraints, macros, supplies and floorplan
 ci-flow: $(BUILD)/sau_bank/global_place.odb

@@ -1,20 +1,29 @@
-run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,wns_global_route_ps,hold_wns_ps,overflow,drc,record
-bank-1,sau_bank,place,23757,3844,53.7,-164.1,-669632.5,,-6.4,,,scan_enable.rst
-bank-2,sau_bank,place,,3820,53.4,-4.9,-72.5,,-6.3,,,scan_enable.rst
-pack-1,sau_pack,place,29002,3602,58.4,-2.1,-38.0,,-7.7,,,partition_outlines.rst
-pack-2,sau_pack,place,,3586,58.2,11.5,0.0,,-7.6,,,partition_outlines.rst
-bank-3,sau_bank,place,,3787,52.9,-1.3,-2.6,-57.3,-6.4,0,,partition_outlines.rst
-pack-3,sau_pack,place,,3182,51.4,49.5,0.0,,-7.6,,,partition_outlines.rst
-pack-4,sau_pack,place,,3176,57.5,34.5,0.0,-17.3,-7.4,0,,partition_outlines.rst
-top-1,sau,floorplan,,,,,,,,,,bank_orientation.rst
-bank-4,sau_bank,cts,26952,4257,59.5,-23.9,-99.2,,-11.7,,,bank_clock_tree.rst
-bank-5,sau_bank,place,23630,3903,54.7,-7.0,-12.4,-63.6,-6.3,0,,placement.rst
-pack-5,sau_pack,place,26666,3174,57.5,53.9,0.0,17.4,-8.2,0,,placement.rst
-top-2,sau,place,,,,-491.8,-212868.8,,-484.4,8693,,top_placement.rst
-top-3,sau,place,55227,,,-134.1,-5826.3,-1206.5,-22.5,10956,,top_placement.rst
-top-4,sau,place,55243,,,1.6,0.0,-601.1,-32.6,22022,,top_placement.rst
-top-5,sau,place,59536,,,-68.8,-1214.7,-1103.0,-32.6,42747,,top_placement.rst
-top-6,sau,place,54666,,,-2.6,-7.7,-30.1,-32.6,1806,,top_placement.rst
-bank-6,sau_bank,place,23667,3943,55.2,-2.4,-3.9,-54.6,-6.3,0,,placement.rst
-pack-6,sau_pack,place,26670,3184,57.7,47.2,0.0,-0.9,-7.4,0,,placement.rst
-top-7,sau,place,54628,9003,34.7,-0.0,-0.0,-289.3,-32.7,1467,,placement.rst
+run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,wns_global_route_ps,hold_wns_ps,overflow,drc,record,threads
+bank-1,sau_bank,place,23757,3844,53.7,-164.1,-669632.5,,-6.4,,,scan_enable.rst,4
+bank-2,sau_bank,place,,3820,53.4,-4.9,-72.5,,-6.3,,,scan_enable.rst,4
+pack-1,sau_pack,place,29002,3602,58.4,-2.1,-38.0,,-7.7,,,partition_outlines.rst,4
+pack-2,sau_pack,place,,3586,58.2,11.5,0.0,,-7.6,,,partition_outlines.rst,4
+bank-3,sau_bank,place,,3787,52.9,-1.3,-2.6,-57.3,-6.4,0,,partition_outlines.rst,4
+pack-3,sau_pack,place,,3182,51.4,49.5,0.0,,-7.6,,,partition_outlines.rst,4
+pack-4,sau_pack,place,,3176,57.5,34.5,0.0,-17.3,-7.4,0,,partition_outlines.rst,4
+top-1,sau,floorplan,,,,,,,,,,bank_orientation.rst,4
+bank-4,sau_bank,cts,26952,4257,59.5,-23.9,-99.2,,-11.7,,,bank_clock_tree.rst,4
+bank-5,sau_bank,place,23630,3903,54.7,-7.0,-12.4,-63.6,-6.3,0,,placement.rst,4
+pack-5,sau_pack,place,26666,3174,57.5,53.9,0.0,17.4,-8.2,0,,placement.rst,4
+top-2,sau,place,,,,-491.8,-212868.8,,-484.4,8693,,top_placement.rst,4
+top-3,sau,place,55227,,,-134.1,-5826.3,-1206.5,-22.5,10956,,top_placement.rst,4
+top-4,sau,place,55243,,,1.6,0.0,-601.1,-32.6,22022,,top_placement.rst,4
+top-5,sau,place,59536,,,-68.8,-1214.7,-1103.0,-32.6,42747,,top_placement.rst,4
+top-6,sau,place,54666,,,-2.6,-7.7,-30.1,-32.6,1806,,top_placement.rst,4
+bank-6,sau_bank,place,23667,3943,55.2,-2.4,-3.9,-54.6,-6.3,0,,placement.rst,4
+pack-6,sau_pack,place,26670,3184,57.7,47.2,0.0,-0.9,-7.4,0,,placement.rst,4
+top-7,sau,place,54628,9003,34.7,-0.0,-0.0,-289.3,-32.7,1467,,placement.rst,4
+bank-7,sau_bank,cts,31995,4690,,0.5,0.0,,5.0,,,first_full_pass.rst,4
+bank-7,sau_bank,grt,32771,4747,,1.9,0.0,1.9,4.9,0,,first_full_pass.rst,4
+bank-7,sau_bank,route,32771,4747,,,,,,,0,first_full_pass.rst,4
+pack-7,sau_pack,cts,29422,3456,,6.8,0.0,,5.0,,,first_full_pass.rst,4
+pack-7,sau_pack,grt,29502,3462,,-4.2,-13.0,-4.2,4.5,0,,first_full_pass.rst,4
+pack-7,sau_pack,route,29502,3462,,,,,,,2217,first_full_pass.rst,4
+top-8,sau,place,54134,,,-1.5,-1.9,-362.1,-32.7,1474,,first_full_pass.rst,4
+top-8,sau,cts,73162,,,-334.5,-30158.2,,-99.8,,,top_clock_tree.rst,4
+top-8,sau,grt,73162,,,-1487.8,-569286.4,-1487.8,-424.3,7243,,first_full_pass.rst,6

@@ -10,7 +10,11 @@ if {![grt::have_routes]} {
 set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set route_options {}
+if {[info exists route_iterations]} {
+  lappend route_options -droute_end_iter $route_iterations
+}
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
 
 check_antennas -report_file $reports/route_antennas.rpt
 write_db $build/route.odb

@@ -46,6 +46,15 @@ set mesh_pitch 10.8
 # ended after 16 minutes.
 set setup_repair_options {}
 
+# Routing
+# Repair after global routing is skipped. Its wire buffers landed over the partitions, where no row lies within
+# the legalizer's reach (DPL-0036 on 79 buffers), after 25 minutes of repair.
+set global_route_repair 0
+
+# Detailed routing stops after its first iteration (iteration 0). Global routing leaves the top about 7,000
+# overflows, and the partitions' routes took 35 to 50 minutes for each of their first iterations.
+set route_iterations 0
+
 # Scan: chains 0 to 3 hold the top's own flip-flops, and chains 4 to 17 start with a segment of them in front of
 # a partition's chain, so that no chain exceeds the limit
 set scan_chains 18

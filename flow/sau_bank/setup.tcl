@@ -36,3 +36,8 @@ set strap_pitch 5.4
 # Scan
 set scan_chains 3
 set scan_chain_limit 3000
+
+# Routing
+# Detailed routing stops after its first iteration (iteration 0). The full route reached no violations after
+# eight iterations and three hours, which a working session cannot wait for.
+set route_iterations 0

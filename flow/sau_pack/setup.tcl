@@ -37,3 +37,8 @@ set strap_pitch 5.4
 # Scan
 set scan_chains 2
 set scan_chain_limit 3000
+
+# Routing
+# Detailed routing stops after its second iteration (iterations 0 and 1). The full route still had 2,217
+# violations after six iterations and two and a half hours, each iteration taking 10 to 50 minutes.
+set route_iterations 1

@@ -1,0 +1,87 @@
+Implementation flow
+===================
+
+Each level is built by its own run of the same Tcl flow on OpenROAD and Yosys, from ``flow/lib/`` with the
+level's settings in ``flow/LEVEL/``. The partitions are built first, and the top reads their abstracts, timing
+views and layouts. Every stage writes its database into ``build/flow/LEVEL/``, so a run restarts from the stage
+whose inputs changed. Make decides by content: it keeps an MD5 stamp of every script, constraint and RTL file
+in ``build/flow/hash/``, and a stamp is rewritten only when its file's content changes.
+
+Stages
+------
+
+===================== ===================== ============================================================
+Target                Script                What it does
+===================== ===================== ============================================================
+``synth.v``           ``synth.tcl``         Yosys with ``read_slang``, mapped to LVT and RVT cells at SS
+``floorplan.odb``     ``floorplan.tcl``     Scan flip-flops swapped in, outline, macros, partitions, pins
+``tap.odb``           ``tap.tcl``           Tap cells and end caps
+``pdn.odb``           ``pdn.tcl``           Power grid; at the top the M7 straps and the M8 and M9 mesh
+``global_place.odb``  ``global_place.tcl``  Timing-driven placement and scan stitching by location
+``place.odb``         ``place.tcl``         Repair on placement parasitics and legalization
+``cts.odb``           ``cts.tcl``           Port buffers, clock tree, SDC read again, repair at SS and FF
+``grt.odb``           ``grt.tcl``           Global routing, repair on routed parasitics, antenna check
+``route.odb``         ``route.tcl``         Detailed routing
+``final.odb``         ``final.tcl``         Fill, DEF, netlist, extraction (``final.spef``) and reports
+``final.gds``         KLayout               The DEF streamed with the kit's cell layouts and the
+                                            partitions' own layouts merged in
+``views/done``        ``views.tcl``         A partition's abstract and its SS, TT and FF timing views
+===================== ===================== ============================================================
+
+Build one level with ``make sau_bank``, ``make sau_pack`` or ``make sau``. The top's floorplan waits for both
+partitions' views. Run ``make signoff`` to build every level to GDS, run ``signoff`` on the partitions and then
+the top, and run the project's own checks (see below).
+
+Clock tree
+----------
+
+The tree is built from each level's ``clk`` port with BUFx12 at the root and BUFx4 to BUFx12 below, with wire
+delay estimated on M5, where the trunks run. The register files' clock pins are taken off the clock while the
+tree is built, because the builder would otherwise give them a tree of their own that clocks them well ahead of
+the flip-flops. After the tree, each register file gets its own buffer beside its clock pins, fed from the input
+of the nearest leaf buffer of the flip-flops' tree. At the top, the partitions' ``clk`` pins are sinks whose
+insertion delay the builder reads from their timing views.
+
+The SDC is read again once the tree exists, with ``clock_tree_built`` set, so that the port budgets count from
+the registers' mean clock arrival. Setup is repaired at SS and hold at FF, with a hold margin of 5 ps, because
+hold inside a partition reads a few ps worse in flat timing than alone. Hold buffers may take up to 40% of the
+instances, since every scan path between gated clock branches needs one. ``scan_en`` is left free in the flow,
+so that the shift paths get their hold repair as well.
+
+Partition views
+---------------
+
+A partition's timing views are written from its final database and extracted parasitics, one corner in each
+OpenROAD session. With several corners loaded at once, the fast view receives the slow corner's clock-to-output
+delay, which hides hold misses at the top. The constraints are read without ``set_driving_cell``, which the
+model would otherwise add into every arc, and without case analysis on ``scan_en``, so that the model holds the
+scan paths that the top times in shift mode. The clock's source latency is left to the top.
+
+The project's own checks
+------------------------
+
+``signoff`` judges each level. The scripts below cover the rest of the specification's targets, and each has bad
+inputs that it must catch.
+
+========================= ======================================================================================
+Target                    What it checks
+========================= ======================================================================================
+``make physical``         Utilization by the floorplan document's definition, channel widths between partitions,
+                          the keep-out's contents below M8, SLVT share of cells at each level, and each level's IR
+                          drop from its ``signoff`` run against its share of 3% (``scripts/report_physical.tcl``,
+                          ``scripts/ir_share.py``)
+``make flat-timing``      The top with every partition expanded, each level's final netlist and extracted
+                          parasitics, in ``func`` and ``shift`` at SS and FF, with the slack at every port of the
+                          four banks and the pack (``scripts/flat_timing.tcl``)
+``make scan-shift``       A shift through all 18 chains on the final netlists, with each chain's length
+                          (``tests/scan/``)
+``make physical-catches`` The physical checks on each bad database and IR file in ``tests/cases/``
+``make flat-timing-catches`` Flat timing on each bad parasitics file
+``make scan-shift-catches`` The scan shift simulation on a netlist with a broken and a crossed chain
+========================= ======================================================================================
+
+Threads
+-------
+
+A stage runs with ``FLOW_THREADS`` threads (four by default). Runs repeat exactly only at a fixed thread count,
+so every run in ``runs/runs.csv`` names its count.
