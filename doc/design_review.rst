@@ -85,7 +85,10 @@ First review
        3,000 flip-flops.
      - minor
      - 18 chains, three a bank, two for the pack and four for the top's own logic, set again from synthesis.
-     - Open. Chain lengths come from the flow at placement, and the scan shift simulation through all 18 chains is not written yet.
+     - Closed for the chains after the clock tree. The scan shift simulation (``tests/scan/``) shifted two
+       patterns through all 18 chains of the global-routed top and partitions, and every chain's length (2,301
+       to 2,304) matched the flow's count (``runs/scan_shift.rst``). The routed top's netlist is not simulated
+       yet.
 
 Second review
 -------------

@@ -48,6 +48,16 @@ hold inside a partition reads a few ps worse in flat timing than alone. Hold buf
 instances, since every scan path between gated clock branches needs one. ``scan_en`` is left free in the flow,
 so that the shift paths get their hold repair as well.
 
+Settings of this pass
+---------------------
+
+Three settings hold this pass to a working session, and each level's ``setup.tcl`` gives its reason. The router
+stops early (``route_iterations``): after its first iteration in the bank and at the top, and after its second
+in the pack, so the layouts keep that iteration's violations. The top repairs no setup after the clock tree
+(``setup_repair_options``), because its worst paths need RTL work, and it skips repair after global routing
+(``global_route_repair``), whose buffers could not be legalized over the partitions. Remove these settings to
+run the full flow.
+
 Partition views
 ---------------
 

@@ -54,3 +54,10 @@ iterations. Repair on global-route parasitics added wire buffers over the partit
 no row within reach (DPL-0036 on 79 buffers) after 25 minutes, so the top skips that repair and its detailed
 route stops after the first iteration as well. Setup is not repaired after the tree (see the top clock tree
 trials).
+
+Sign-off
+--------
+
+``signoff run`` ran whole on both partitions, on the layouts with the bounded routes (runs bank-8 and pack-8).
+The top has no detailed route, so it has no whole run.
+

@@ -27,3 +27,7 @@ pack-7,sau_pack,route,29502,3462,,,,,,,2217,first_full_pass.rst,4
 top-8,sau,place,54134,,,-1.5,-1.9,-362.1,-32.7,1474,,first_full_pass.rst,4
 top-8,sau,cts,73162,,,-334.5,-30158.2,,-99.8,,,top_clock_tree.rst,4
 top-8,sau,grt,73162,,,-1487.8,-569286.4,-1487.8,-424.3,7243,,first_full_pass.rst,6
+bank-8,sau_bank,final,32771,4747,66.5,102.8,0.0,,-29.7,,14661,first_full_pass.rst,8
+bank-8,sau_bank,signoff,32771,4697,65.7,-51.8,-268.6,,-1.9,,425,first_full_pass.rst,7
+pack-8,sau_pack,final,29502,3462,62.7,138.8,0.0,,-21.1,,7579,first_full_pass.rst,5
+pack-8,sau_pack,signoff,29502,3443,62.7,-25.2,-207.0,,0.7,,718,first_full_pass.rst,6

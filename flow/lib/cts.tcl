@@ -66,7 +66,7 @@ proc attach_macro_clocks {detached} {
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    set clock_net [odb::dbNet_create $block ${name}_clock]
+    set clock_net [odb::dbNet_create $block ${name}_clock_net]
     $clock_net setSigType CLOCK
     [$buffer findITerm Y] connect $clock_net
     foreach {iterm former} $pins {

@@ -14,6 +14,14 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Rename any net that shares an instance's name, which a Verilog module does not allow
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
