@@ -61,3 +61,32 @@ Sign-off
 ``signoff run`` ran whole on both partitions, on the layouts with the bounded routes (runs bank-8 and pack-8).
 The top has no detailed route, so it has no whole run.
 
+=============================== ======================== ========================
+Figure                          Bank (bank-8)            Pack (pack-8)
+=============================== ======================== ========================
+Verdict                         FAIL                     FAIL
+Failed checks                   routing, drc, lvs,       routing, drc, lvs, slack
+                                slack, electrical
+Die / core area (um2)           9,806.8 / 9,363.9        5,935.8 / 5,519.6
+Utilization (signoff)           65.7%                    62.7%
+Setup WNS, SS                   -51.8 ps (32 endpoints)  -25.2 ps (15 endpoints)
+Hold WNS, FF                    -1.9 ps (2 endpoints)    +0.7 ps
+Router markers                  10,358                   7,311
+DRC markers beyond stock        425                      718
+LVS shorts                      919                      353
+Power                           40.4 mW                  11.9 mW
+IR drop                         0.95% (limit 1%)         0.28% (limit 1%)
+Clock latency / skew, SS        315 / 61 ps              237 / 49 ps
+Mutants (all / control)         100% / 100%              100% / 95%
+Lines and branches              100% / 100%              100% / 100%
+SLVT share                      0%                       0%
+=============================== ======================== ========================
+
+Bench, gate-level simulation, equivalence, crossings, constraints, clocks, grid, placement and power passed on
+both. The partitions' own checks (``scripts/report_physical.tcl`` on ``final.odb``) fail their utilization
+targets: 66.5% in the bank against 53%, and 62.7% in the pack against 58%, after 958 and 1,044 port buffers and
+5,900 and 1,577 hold buffers. An early run on the top's global-routed database passed its five constraint checks
+(lock, placement, exceptions, constrained, sdc).
+
+Every failed check stands in ``signoff/pending`` with its figure and cause. The rows were written while the runs
+were under way, so both runs still print FAIL rather than OPEN.

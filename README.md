@@ -21,7 +21,7 @@ given a clock tree and globally routed, but not yet detail-routed, so it has no 
 is frozen at commit 21f78d1 (see below).
 
 The table holds the specification's targets against the figures measured so far. Each figure names its run in
-`runs/runs.csv`. Runs bank-8, pack-8 and top-8 used the flow scripts and settings of this commit, stage by
+`runs/runs.csv`. Runs bank-8, pack-8 and top-8 used the flow scripts and settings of commit 788b5f6, stage by
 stage; top-8 ran against partition views from the partitions' clock-tree stage, since their routed views came
 later. Their records are `runs/first_full_pass.rst`, `runs/top_clock_tree.rst`, `runs/flat_timing.rst` and
 `runs/scan_shift.rst`. Timing figures are at SS for setup and FF for hold,
@@ -68,8 +68,10 @@ Open items, each with its cause in the run records or in `signoff/pending`:
   flip-flops to 530 to 840 ps of latency. Taking the bank's ready out of the room check missed the store
   throughput (2.016 cycles against 2.000), so the RTL is unchanged.
 - **Top layout.** Global routing leaves 7,243 overflows, and repair after global routing could not be legalized
-  over the partitions. The top has no detailed route, GDS or `signoff` run yet, so flat timing, the top's IR
-  drop and SLVT share of the routed top are not measured.
+  over the partitions. The top has no detailed route, GDS or `signoff` run yet, so its IR drop is not measured
+  and flat timing ran on its global-route estimates only.
+- **Partition utilization.** Port and hold buffers take the bank to 66.5% (target 53%) and the pack to 62.7%
+  (target 58%).
 - The top's own logic is over its size cap (41,341 cells against 39,000), and the worst image columns at the
   common widths run at 2.07 cycles a store.
 
