@@ -73,22 +73,22 @@ The project's own checks
 ``signoff`` judges each level. The scripts below cover the rest of the specification's targets, and each has bad
 inputs that it must catch.
 
-========================= ======================================================================================
-Target                    What it checks
-========================= ======================================================================================
-``make physical``         Utilization by the floorplan document's definition, channel widths between partitions,
-                          the keep-out's contents below M8, SLVT share of cells at each level, and each level's IR
-                          drop from its ``signoff`` run against its share of 3% (``scripts/report_physical.tcl``,
-                          ``scripts/ir_share.py``)
-``make flat-timing``      The top with every partition expanded, each level's final netlist and extracted
-                          parasitics, in ``func`` and ``shift`` at SS and FF, with the slack at every port of the
-                          four banks and the pack (``scripts/flat_timing.tcl``)
-``make scan-shift``       A shift through all 18 chains on the final netlists, with each chain's length
-                          (``tests/scan/``)
-``make physical-catches`` The physical checks on each bad database and IR file in ``tests/cases/``
-``make flat-timing-catches`` Flat timing on each bad parasitics file
-``make scan-shift-catches`` The scan shift simulation on a netlist with a broken and a crossed chain
-========================= ======================================================================================
+============================== ====================================================================================
+Target                         What it checks
+============================== ====================================================================================
+``make physical``              Utilization by the floorplan document's definition, channel widths between
+                               partitions, the keep-out's contents below M8, SLVT share of cells at each level, and
+                               each level's IR drop from its ``signoff`` run against its share of 3%
+                               (``scripts/report_physical.tcl``, ``scripts/ir_share.py``)
+``make flat-timing``           The top with every partition expanded, each level's final netlist and extracted
+                               parasitics, in ``func`` and ``shift`` at SS and FF, with the slack at every port of
+                               the four banks and the pack (``scripts/flat_timing.tcl``)
+``make scan-shift``            A shift through all 18 chains on the final netlists, with each chain's length
+                               (``tests/scan/``)
+``make physical-catches``      The physical checks on each bad database and IR file in ``tests/cases/``
+``make flat-timing-catches``   Flat timing on each bad parasitics file
+``make scan-shift-catches``    The scan shift simulation on a netlist with a broken and a crossed chain
+============================== ====================================================================================
 
 Threads
 -------
