@@ -47,7 +47,7 @@ register file is an estimate.
 | SLVT share | at most 35% at each level | 0% (LVT and RVT only) in the bank and pack | bank-8, pack-8 (`make physical`) |
 | IR drop | at most 3% per rail with 2.5 mW a register file (top 2%, partitions 1% each) | bank 0.95% (6.6 mV) and pack 0.28% (2.0 mV) against 1% each; top not measured, **open** | bank-8, pack-8 `signoff` |
 | Scan chains | at most 3,000 flip-flops each | 18 chains of 2,301 to 2,304, all shifted end to end | `runs/scan_shift.rst` |
-| Flat port slack | reported for every bank port | worst bank `u_bank0`: crossbar inputs -1,611 ps, its ready output -391 ps; L2 inputs down to -212 ps (`u_bank3`); hold on L2 outputs down to -51 ps (func, SS and FF, top on global-route estimates), **open** | `runs/flat_timing.rst` |
+| Flat port slack | reported for every bank port | worst bank `u_bank0`: crossbar inputs -1,611 ps, its ready output -391 ps; L2 inputs down to -212 ps (`u_bank3`); hold on L2 outputs down to -58 ps (func, SS and FF, top on global-route estimates), **open** | `runs/flat_timing.rst` |
 | Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles (workload columns chosen for even banks; worst columns 2.07) | `test=workload` |
 | Independent atomics | 4 per cycle | 4.000 | `test=workload` |
 | Same-address integer atomics | 1 per cycle | 1.000 | `test=workload` |
