@@ -11,6 +11,17 @@ if {![info exists setup_repair_options]} {
   set setup_repair_options {-repair_tns 100}
 }
 
+# Repair hold with the kit's delay cells (HB1xp67 to HB4xp67) allowed. The list of cells kept out of synthesis
+# bars them with the other weak *xp* cells, but each gives a hold path more delay for its area than a plain
+# buffer, so fewer cells are added. They are barred again after the repair, so that setup and slew repair never
+# pick them.
+proc repair_hold {} {
+  global hold_margin buffer_percent dont_use_cells
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  set_dont_use $dont_use_cells
+}
+
 # Read the slow and the fast views, so that repair meets setup at SS and hold at FF
 proc read_corner_views {} {
   global flavors macros hardened_blocks platform_dir

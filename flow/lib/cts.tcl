@@ -117,7 +117,7 @@ repair_design
 if {[llength $setup_repair_options]} {
   repair_timing -setup {*}$setup_repair_options
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+repair_hold
 detailed_placement
 check_placement -verbose
 

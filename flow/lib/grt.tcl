@@ -4,9 +4,14 @@ source flow/lib/open.tcl
 source flow/lib/corners.tcl
 open_corner_stage cts
 
-# Route with a track reserve of 15%, and let the detailed router clear what overflow remains
-# The kit's 25% left the pack 105 overflows at its dense south pin edge.
+# Route with the level's track reserve for each layer, 15% where it sets none, and let the detailed router clear
+# what overflow remains. The kit's 25% on every layer left the pack 105 overflows at its dense south pin edge.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 set reports $build/reports
 file mkdir $reports
 pin_access
@@ -15,8 +20,9 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/grt_cong
 # Repair on routed parasitics unless the level skips it
 if {![info exists global_route_repair] || $global_route_repair} {
   # Repair slews and long wires on routed parasitics, and reroute what moved
+  # A margin of 10% on slew and capacitance: the partitions' first routes put up to 26 pins 5% over the slew limit
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
@@ -26,7 +32,7 @@ if {![info exists global_route_repair] || $global_route_repair} {
   if {[llength $setup_repair_options]} {
     repair_timing -setup {*}$setup_repair_options
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  repair_hold
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
