@@ -115,17 +115,20 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 CELL_LEFS = $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS = $(foreach tag,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-LEVEL_LEFS = $$(if $$(filter sau,$$*),$(KIT)/lef/fakeregfile_64x64.lef $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef),$(KIT)/lef/fakeregfile_128x64.lef)
-LEVEL_GDS = $$(if $$(filter sau,$$*),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
+# A level's macro LEFs and partition layouts. Recipes call these with $*; the prerequisite list of the stream
+# reaches level_gds through secondary expansion (LEVEL_GDS). A $$-escaped form in a recipe would reach the shell.
+level_lefs = $(if $(filter sau,$(1)),$(KIT)/lef/fakeregfile_64x64.lef $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef),$(KIT)/lef/fakeregfile_128x64.lef)
+level_gds = $(if $(filter sau,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
+LEVEL_GDS = $$(call level_gds,$$*)
 
 $(BUILD)/%/klayout.lyt: $(BUILD)/%/final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
-	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEVEL_LEFS) --reference-dir $(@D)
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(call level_lefs,$*) --reference-dir $(@D)
 
 # The register files have no layout; signoff treats them as black boxes
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/klayout.lyt $(LEVEL_GDS)
 	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$< \
-	  -rd in_files="$(CELL_GDS) $(LEVEL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS) $(call level_gds,$*)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
 
 # Abstract and timing views of a routed partition, read by the top, one corner a session
