@@ -45,15 +45,26 @@ insertion delay the builder reads from their timing views.
 The SDC is read again once the tree exists, with ``clock_tree_built`` set, so that the port budgets count from
 the registers' mean clock arrival. Setup is repaired at SS and hold at FF, with a hold margin of 5 ps, because
 hold inside a partition reads a few ps worse in flat timing than alone. Hold buffers may take up to 40% of the
-instances, since every scan path between gated clock branches needs one. ``scan_en`` is left free in the flow,
-so that the shift paths get their hold repair as well.
+instances, since every scan path between gated clock branches needs one. Hold repair may use the kit's delay
+cells HB1xp67 to HB4xp67, which the list of cells kept out of synthesis bars with the other weak cells; they are
+freed for hold repair only, so that setup and slew repair never pick them. One delay cell does the work of
+several buffers: the bank's hold took 680 cells instead of 5,900 buffers, and the top's 4,724 instead of more
+than 20,000. ``scan_en`` is left free in the flow, so that the shift paths get their hold repair as well.
+
+Global routing
+--------------
+
+Global routing keeps a track reserve on each layer, 15% unless the level sets its own
+(``route_layer_adjustments``). The partitions reserve more of M2 and M3 and less of M5 and M6, which moves wires
+off the crowded lower layers that the cells' pins reach, where the detailed router otherwise finds most of its
+end-of-line and short markers. Repair after global routing keeps a margin of 10% on slew and capacitance.
 
 Settings of this pass
 ---------------------
 
 Three settings hold this pass to a working session, and each level's ``setup.tcl`` gives its reason. The router
-stops early (``route_iterations``): after its first iteration in the bank and at the top, and after its second
-in the pack, so the layouts keep that iteration's violations. The top repairs no setup after the clock tree
+stops early (``route_iterations``) at the top, after its first iteration, and in the pack, after its fourth, so
+those layouts keep that iteration's violations; the bank routes to the end. The top repairs no setup after the clock tree
 (``setup_repair_options``), because its worst paths need RTL work, and it skips repair after global routing
 (``global_route_repair``), whose buffers could not be legalized over the partitions. Remove these settings to
 run the full flow.

@@ -38,6 +38,12 @@ set scan_chains 3
 set scan_chain_limit 3000
 
 # Routing
-# Detailed routing stops after its first iteration (iteration 0). The full route reached no violations after
-# eight iterations and three hours, which a working session cannot wait for.
-set route_iterations 0
+# Track reserves of global routing on M2 and M3 above the 15% default, and lower ones on M5 and M6. With 15% on
+# every layer the bank's global route put 45% of M2 and 41% of M3 in use but only 15% of M5, and the detailed
+# router's first iteration left 14,661 markers, most of them end-of-line keep-outs and shorts on M2. These
+# reserves move demand to M4 to M6 with no overflow.
+set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1}
+
+# Timing ECO after routing: setup repair with a 15 ps margin on extracted parasitics, with the kit's via
+# resistances as sign-off uses them. The routed bank missed setup at sign-off by 10 ps on 5 endpoints.
+set eco_setup_margin 15

@@ -39,6 +39,14 @@ set scan_chains 2
 set scan_chain_limit 3000
 
 # Routing
-# Detailed routing stops after its second iteration (iterations 0 and 1). The full route still had 2,217
-# violations after six iterations and two and a half hours, each iteration taking 10 to 50 minutes.
-set route_iterations 1
+# Track reserves of global routing on M2 and M3 above the 15% default, and lower ones on M5 and M6. With 15% on
+# every layer the pack's global route put 60% of M2 in use and 11% of M5, and the detailed router's first
+# iteration left 21,980 markers, 6,699 of them end-of-line keep-outs on M2. With the bank's higher reserves (M2
+# 0.5, M3 0.35) the pack's global route overflowed and was still in its extra iterations after nine minutes, since
+# its short nets keep to the lower layers. These route with no overflow, take 14% of the demand off M2, and left
+# 15,531 markers after the first iteration.
+set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1}
+
+# Detailed routing stops after its fourth iteration (iterations 0 to 3). The full route with 15% on every layer
+# still had 2,217 violations after six iterations and two and a half hours, each iteration taking 10 to 50 minutes.
+set route_iterations 3
