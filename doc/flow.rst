@@ -22,6 +22,8 @@ Target                Script                What it does
 ``cts.odb``           ``cts.tcl``           Port buffers, clock tree, SDC read again, repair at SS and FF
 ``grt.odb``           ``grt.tcl``           Global routing, repair on routed parasitics, antenna check
 ``route.odb``         ``route.tcl``         Detailed routing
+``eco.odb``           ``eco.tcl``           Setup repair on extracted parasitics and incremental routing,
+                                            where the level sets ``eco_setup_margin``
 ``final.odb``         ``final.tcl``         Fill, DEF, netlist, extraction (``final.spef``) and reports
 ``final.gds``         KLayout               The DEF streamed with the kit's cell layouts and the
                                             partitions' own layouts merged in
@@ -58,6 +60,16 @@ Global routing keeps a track reserve on each layer, 15% unless the level sets it
 (``route_layer_adjustments``). The partitions reserve more of M2 and M3 and less of M5 and M6, which moves wires
 off the crowded lower layers that the cells' pins reach, where the detailed router otherwise finds most of its
 end-of-line and short markers. Repair after global routing keeps a margin of 10% on slew and capacitance.
+
+Timing ECO
+----------
+
+A level that sets ``eco_setup_margin`` (the bank, 15 ps) repairs setup once more on its routed database. The
+stage extracts parasitics with the kit's via resistances and reads them back for each corner, since extraction
+in a session with two corners annotates only one of them; so read, the bank's setup and hold equalled
+sign-off's (-10.0 ps and +1.6 ps). Repair resizes and buffers; the legalizer then moves only the changed cells,
+the wires of every net on them are removed, and global and detailed routing run incrementally. The final stage
+reads its parasitics back for each corner in the same way. Other levels pass their routed database through.
 
 Settings of this pass
 ---------------------

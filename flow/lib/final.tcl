@@ -2,7 +2,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-open_corner_stage route
+open_corner_stage eco
 
 # Fill every free site with fill of each threshold flavor, so that wells, implants and rails run unbroken
 # Decap cells are left out, because cells added after routing can break spacing to wires.
@@ -32,6 +32,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 if {![file exists $build/final.spef] || [file size $build/final.spef] == 0} {
   error "extraction wrote no parasitics"
+}
+
+# Read the parasitics back for each corner: extraction in a session with two corners annotates only one, and the
+# report then read the bank's setup 108 ps better than sign-off's
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
 }
 report_stage final
 check_antennas -report_file $build/reports/final_antennas.rpt
