@@ -31,3 +31,13 @@ bank-8,sau_bank,final,32771,4747,66.5,102.8,0.0,,-29.7,,14661,first_full_pass.rs
 bank-8,sau_bank,signoff,32771,4697,65.7,-51.8,-268.6,,-1.9,,425,first_full_pass.rst,7
 pack-8,sau_pack,final,29502,3462,62.7,138.8,0.0,,-21.1,,7579,first_full_pass.rst,5
 pack-8,sau_pack,signoff,29502,3443,62.7,-25.2,-207.0,,0.7,,718,first_full_pass.rst,6
+bank-9,sau_bank,cts,29792,,,0.4,0.0,,5.0,,,second_pass.rst,5
+bank-9,sau_bank,grt,30159,,,0.2,0.0,0.2,4.5,0,,second_pass.rst,5
+bank-9,sau_bank,route,30159,,,,,,,,0,second_pass.rst,5
+bank-9,sau_bank,signoff,30154,4625,65.5,-10.0,-39.4,,1.6,,0,second_pass.rst,3
+pack-9,sau_pack,cts,28962,,,6.8,0.0,,5.1,,,second_pass.rst,4
+pack-9,sau_pack,grt,29007,,,1.5,0.0,1.5,4.5,0,,second_pass.rst,4
+pack-9,sau_pack,route,29007,,,,,,,,3945,second_pass.rst,4
+top-9,sau,cts,72410,,,-354.4,-35581.9,,3.2,,,second_pass.rst,6
+top-9,sau,grt,72410,,,-1435.6,-831317.4,-1435.6,,12813,,second_pass.rst,6
+top-9,sau,route,72410,,,,,,,,84392,second_pass.rst,6

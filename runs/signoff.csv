@@ -1,16 +1,16 @@
 name,figure,value
-sau_bank,cell_area_um2,4697.14
+sau_bank,cell_area_um2,4625.3
 sau_bank,core_area_um2,9363.95
 sau_bank,die_area_um2,9806.83
 sau_bank,excepted_endpoints,0
 sau_bank,exceptions,2
-sau_bank,hold_slack_ns,-0.001935
+sau_bank,hold_slack_ns,0.001639
 sau_bank,period_ns,1.176
-sau_bank,power_mw,40.3908
-sau_bank,setup_slack_ns,-0.051763
+sau_bank,power_mw,39.898
+sau_bank,setup_slack_ns,-0.010044
 sau_bank,synth_cells,21428
 sau_bank,timed_endpoints,28024
-sau_bank,wire_length_um,255115
+sau_bank,wire_length_um,236608
 sau_pack,cell_area_um2,3442.45
 sau_pack,core_area_um2,5519.64
 sau_pack,die_area_um2,5935.81
