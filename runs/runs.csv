@@ -41,3 +41,4 @@ pack-9,sau_pack,route,29007,,,,,,,,3945,second_pass.rst,4
 top-9,sau,cts,72410,,,-354.4,-35581.9,,3.2,,,second_pass.rst,6
 top-9,sau,grt,72410,,,-1435.6,-831317.4,-1435.6,,12813,,second_pass.rst,6
 top-9,sau,route,72410,,,,,,,,84392,second_pass.rst,6
+top-9,sau,signoff,72410,,41.0,-1318.0,,,-611.0,,,second_pass.rst,8
