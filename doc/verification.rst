@@ -79,7 +79,9 @@ Testbench
 ---------
 
 The testbench instantiates ``sau`` as ``dut``, samples and drives every port at the falling edge of ``clk``,
-and decides at each falling edge which transfers the next rising edge makes. It uses no DPI, writes no file
+and decides at each falling edge which transfers the next rising edge makes. It ignores a falling edge at time
+0, which appears when a gate-level run gives ``clk`` a random initial value of 1: a cycle there judged the
+outputs of registers that no edge had reset yet, and failed every gate-level run of the top. It uses no DPI, writes no file
 and reaches nothing inside ``dut``. Its drivers are set by the run.
 
 * Requests are presented with random gaps, or in the cycle after the previous acceptance when the stimulus

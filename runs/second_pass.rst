@@ -182,9 +182,17 @@ Of the rest, lock, design, bench, structure, crossings, coverage (2 points uncov
 parasitics, corners, mutants (30 of 30, 20 of 20 in control), power and macros passed; the cell count is open
 on its pending row; and four failed:
 
-- gatesim, 0 of 22: from random and all-ones starts, ``ret_valid`` is high after the first edge with ``rst_n``
-  low, and L2 valid and ready outputs after the third, on the synthesized and the final netlist alike. The RTL
-  benches pass, and both partitions' gate-level runs pass. The cause is not found.
+- gatesim, 0 of 22: from random and all-ones starts, ``ret_valid`` was high "after the first edge with
+  ``rst_n`` low", and L2 valid and ready outputs after the third, on the synthesized and the final netlist
+  alike, at cycle 1 and time 0. The cause is in the top's bench: with random initial values ``clk`` can start at
+  1, so the initial block's ``clk = 0`` makes a falling edge at time 0, and the bench judged the outputs there,
+  before any rising edge had reset a register. The bench now ignores a falling edge at time 0. With that
+  change, rebuilt from sign-off's own commands, the eleven tests passed on the synthesized netlist from the
+  second random start, and the reset test from all three and from all ones; on the final netlist the reset,
+  convert and random tests passed from all three random starts and the reset test from all ones. The RTL bench
+  passes with unchanged figures. ``signoff run --only gatesim`` on the same
+  netlists (no sign-off, output in its own folder) then passed all 22 runs; it printed FAIL only for the pending
+  row that this check no longer needed, which is removed. A whole run has not judged the top since.
 - electrical: 1,065 pins over the slew limit at SS (up to 1.83 ns) and 57 over the capacitance limit.
 - slack: setup -1,318 ps at SS (5,562 of 30,007 endpoints, from the queue head register into ``u_bank0``'s
   crossbar inputs), hold -653 ps at SS and -611 ps at FF between queue entries, and 19 clock pins under the

@@ -1108,8 +1108,11 @@ module sau_tb;
     end
   end
 
+  // The bench acts at each falling edge after time 0. With randomised initial values (gate-level runs), clk may
+  // start at 1, and the initial block's clk = 0 is then a falling edge at time 0, before any rising edge: a
+  // cycle there would judge the outputs of registers that no edge has reset yet.
   always @(negedge clk) begin
-    if (!finished) bench_cycle();
+    if (!finished && $time > 0) bench_cycle();
   end
 
 endmodule

@@ -58,14 +58,16 @@ view derated by 10%, so every figure that involves a register file is an estimat
 | Atomic latency, hit | at most 14 cycles | 12 (integer 10, float 12) | `test=workload` |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 100% and 100% in control, pack 100% and 95%; top 30 of 30 and 20 of 20 | `signoff` |
 | Coverage | 90% of lines and branches | bank and pack 100% of lines and branches; top passed (2 points uncovered) | `signoff` |
-| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF OPEN** (setup alone); pack **SIGNOFF FAIL** (routing, drc, lvs, slack; run pack-8); top: no verdict, since the run was stopped for memory after 19 checks, with gatesim, electrical, slack and equiv failed, the cell count open, and lvs, routing, drc and ir not run | `build/signoff/LEVEL/` |
+| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF OPEN** (setup alone); pack **SIGNOFF FAIL** (routing, drc, lvs, slack; run pack-8); top: no verdict, since the run was stopped for memory after 19 checks, with gatesim (a bench fault, fixed since), electrical, slack and equiv failed, the cell count open, and lvs, routing, drc and ir not run | `build/signoff/LEVEL/` |
 
 Open items, each with its cause in the run records or in `signoff/pending`:
 
 - **Top sign-off.** The top's run stopped when its process that held lvs, routing, drc and ir grew to 40 GB on
-  the top's unfinished layout; those four checks have no result. Its gate-level runs fail from random starts
-  (`ret_valid` high after the first edge with `rst_n` low) for a cause not yet found, and its equivalence check
-  counts the partitions' scan inputs, which the flow stitches at the top, as differences.
+  the top's unfinished layout; those four checks have no result. Its gate-level runs failed because the bench
+  judged the outputs at a falling edge at time 0 when `clk` started at 1; the bench now ignores that edge (a
+  gatesim-only `signoff` run on the same netlists then passed 22 of 22), but no whole run has judged the top
+  since. Its equivalence check counts the partitions' scan inputs, which the flow stitches at the top, as
+  differences.
 - **Bank setup.** The routed bank misses setup by 10 ps at SS on 5 endpoints. The flow's ECO stage met a 15 ps
   margin on parasitics that match sign-off's, but its incremental detailed route then broke the layout (399,640
   markers at 30% of its first iteration), so no level enables its repair yet.
