@@ -47,6 +47,10 @@ bank-11,sau_bank,grt,30159,6080,65.0,0.2,0.0,0.2,4.5,0,,third_pass.rst,7
 bank-11,sau_bank,route,30159,,,,,,,,0,third_pass.rst,7
 bank-11,sau_bank,final,30159,6080,65.5,15.8,0.0,0.2,1.6,,0,third_pass.rst,7
 bank-11,sau_bank,signoff,30154,4625,65.5,10.8,0.0,,1.6,,0,third_pass.rst,3
+pack-11,sau_pack,grt,29007,,,1.5,0.0,1.5,4.5,0,,third_pass.rst,7
+pack-11,sau_pack,route,29007,,,,,,,,0,third_pass.rst,7
+pack-11,sau_pack,final,29007,3448,62.5,16.9,0.0,1.5,2.2,,0,third_pass.rst,7
+pack-11,sau_pack,signoff,28341,3428,62.5,16.9,0.0,,2.2,,0,third_pass.rst,4
 top-11,sau,place,56809,,23.2,-6.3,-11.2,,,,,third_pass.rst,8
 top-11,sau,cts,73921,,,-228.8,-34405.3,,5.0,,,third_pass.rst,8
 top-11,sau,grt,73921,,28.0,-252.9,-58546.3,-252.9,-5.6,0,,third_pass.rst,8

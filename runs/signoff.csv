@@ -16,9 +16,9 @@ sau_pack,core_area_um2,5519.64
 sau_pack,die_area_um2,5935.81
 sau_pack,excepted_endpoints,0
 sau_pack,exceptions,2
-sau_pack,hold_slack_ns,-0.001036
+sau_pack,hold_slack_ns,0.002222
 sau_pack,period_ns,1.176
-sau_pack,power_mw,11.5993
+sau_pack,power_mw,11.5987
 sau_pack,setup_slack_ns,0.016861
 sau_pack,synth_cells,27758
 sau_pack,timed_endpoints,9394

@@ -172,6 +172,29 @@ parasitics and corners, and its slack check passed every item (setup +16.9 ps at
 modes) but the pending row, which had nothing left to cover and is removed. The run was then cut off by the end
 of the session, so its DRC, gate-level, coverage and mutant checks and its verdict are still to come.
 
+The next session found the build folder intact. Since ``eco.tcl`` and ``eco_apply.tcl`` had changed after the
+routes, ``make -j2 FLOW_THREADS=7 sau_bank sau_pack`` ran the ECO, final, GDS and view stages of both partitions
+again on the committed flow (commit b67d1a4), on the same routed databases: the bank's ECO again swapped 31
+cells and found no hold path under its margin of 0 (hold +1.6 ps at FF), and the pack's again made 15 setup and
+10 hold swaps (setup +16.9 ps at SS, hold +2.2 ps at FF). A whole ``signoff run signoff/sau_pack.toml --record -j
+4`` on that pack then gave ``SIGNOFF PASS sau_pack: 26 passed`` in 27 minutes; the run's figures are in
+``runs/signoff.csv``:
+
+===================================== =====================================================
+Check or figure                       pack-11, after its hold ECO
+===================================== =====================================================
+Setup, func, SS / TT / FF             +16.9 / +138.5 / +187.0 ps
+Hold, func, SS / TT / FF              +11.0 / +5.8 / +2.2 ps (shift mode alike)
+Setup, shift, SS                      +5,086 ps
+Clock skew / port skew                50.9 ps / 22.8 ps
+IR drop                               0.27% (1.88 mV)
+DRC                                   0 on 36 of 64 windows (17,310 markers in 14 rules
+                                      that stock blocks break, not judged)
+Router violations, LVS                0; LVS passed (metal and vias traced to cell pins)
+Coverage, mutants                     100% of lines and branches; 30 of 30, 20 of 20 in control
+Utilization                           62.5% (3,428 of 5,520 um2)
+===================================== =====================================================
+
 The first whole run on pack-11 left one control mutant alive: ``reset_n_q`` stuck at 1 in the reset of
 ``stage1_valid_q`` (mutant 111). It shows only when ``rst_n`` is low for a single edge with a group in flight,
 since a longer reset clears the stage's input first, and the bench's reset test always held reset for three edges

@@ -11,16 +11,13 @@ SystemVerilog, built in ASAP7 for 850 MHz with an own Tcl flow on OpenROAD and Y
 The picture is the top level after global routing (run top-11), with `u_pack` in the north band beside the
 keep-out, the four banks in the east column with the crossbar band between `u_bank1` and `u_bank2`, and the
 top's own logic in the 81 um spine. The routed bank of run bank-11 is in `runs/sau_bank_final.png`;
-`runs/sau_final.png` and `runs/sau_pack_final.png` are still the layouts of runs top-9 and pack-8.
+the routed pack of run pack-11 in `runs/sau_pack_final.png`; `runs/sau_final.png` is still the layout of run top-9.
 
 ## Status
 
-The design is **not signed off**. The bank is: `signoff` gives **SIGNOFF PASS sau_bank** on run bank-11, after
-an ECO of 31 threshold-voltage swaps. The pack routes clean, and its sign-off run passed LVS and routing for the
-first time and met setup; it missed hold at FF by 1.0 ps on 4 endpoints, which the ECO now mends by slowing
-cells on those paths (run pack-11). A second whole run on the mended layout passed every check up to slack
-(setup +16.9 ps at SS, hold +2.2 ps at FF, LVS, electrical) before the session ended, so the pack has no verdict
-on that layout yet. The top, on a floorplan whose
+The design is **not signed off**. Both partitions are: `signoff` gives **SIGNOFF PASS sau_bank** on run
+bank-11, after an ECO of 31 threshold-voltage swaps, and **SIGNOFF PASS sau_pack** on run pack-11, after an ECO
+of 15 swaps for setup and 10 for hold (setup +16.9 ps at SS, hold +2.2 ps at FF). The top, on a floorplan whose
 spine was widened to the pack's pin span, routes globally with no overflow; its detailed route was still
 running when these figures were written (7,276 violations after its second iteration), so it has no layout and
 no sign-off run on this floorplan, and its setup misses (about 250 ps at SS) are structural. The RTL is frozen
@@ -28,7 +25,8 @@ at commit 21f78d1 (see below).
 
 The table holds the specification's targets against the figures measured so far. Each figure names its run in
 `runs/runs.csv`. Runs bank-11, pack-11 and top-11 were built from synthesis with the flow of commit 856c34c
-(the pack's hold ECO with that of commit ce83465), the partitions by `make` at seven threads and the
+(the pack's hold ECO with that of commit ce83465; both partitions' ECO, final, GDS and view stages ran again by
+`make` on the flow of commit b67d1a4 before their sign-off runs), the partitions by `make` at seven threads and the
 top stage by stage at eight threads against views of the partitions' clock-tree databases; runs top-9 and
 pack-8 used commits 8b753bf and 788b5f6. The records are `runs/third_pass.rst` for this pass and
 `runs/second_pass.rst`, `runs/first_full_pass.rst`, `runs/top_clock_tree.rst`, `runs/flat_timing.rst` and
@@ -46,7 +44,7 @@ register files' typical-only view derated by 10%, so every figure that involves 
 | Die, bank, pack outlines | die about twice as tall as wide | die 220.536 x 403.38 um (1.83), bank 134.028 x 73.17 um, pack 157.032 x 37.8 um | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um, plain | 2.86 um between banks, 5.40 um bank to pack | top-11 (`scripts/report_physical.tcl`) |
 | Bank: WNS / hold at sign-off | met in every mode and corner | setup +10.8 ps at SS, hold +1.6 ps at FF, slew and capacitance clean | bank-11 `signoff` |
-| Pack: WNS / hold at sign-off | met in every mode and corner | setup +16.9 ps at SS, hold +2.2 ps at FF after the hold ECO (hold -1.0 ps on 4 endpoints before it), slew and capacitance clean; that run was cut off after its slack check | pack-11 `signoff` |
+| Pack: WNS / hold at sign-off | met in every mode and corner | setup +16.9 ps at SS, hold +2.2 ps at FF after the hold ECO (hold -1.0 ps on 4 endpoints before it), slew and capacitance clean | pack-11 `signoff` |
 | Top: WNS / hold at sign-off | as above | not judged on this floorplan; after global routing setup -252.9 ps at SS and hold -5.6 ps at FF (flow figures), **open** | top-11 |
 | Bank: routing | no violations | none after seven iterations; sign-off's routing, DRC and LVS checks pass | bank-11 |
 | Pack: routing | no violations | none after twelve iterations; sign-off's routing and LVS checks pass | pack-11 |
@@ -62,7 +60,7 @@ register files' typical-only view derated by 10%, so every figure that involves 
 | Atomic latency, hit | at most 14 cycles | 12 (integer 10, float 12) | `test=workload` |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20 in control; pack 30 of 30 and 20 of 20 in control, with the one-edge reset test that caught the last survivor (`signoff run --only bench,mutants`); top 30 of 30 and 20 of 20 (top-9) | `signoff` |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100% of lines and branches; top passed (2 points uncovered, top-9) | `signoff` |
-| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-11); pack **SIGNOFF FAIL** before its hold ECO (pack-11: hold at FF, and the pending rows of routing, DRC and LVS, which then passed), no verdict after it; top: no run on this floorplan (top-9's run stopped for memory) | `build/signoff/LEVEL/` |
+| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-11); pack **SIGNOFF PASS** (pack-11, after its hold ECO; **SIGNOFF FAIL** before it, on hold at FF); top: no run on this floorplan (top-9's run stopped for memory) | `build/signoff/LEVEL/` |
 
 Open items, each with its cause in the run records or in `signoff/pending`:
 
@@ -78,10 +76,6 @@ Open items, each with its cause in the run records or in `signoff/pending`:
   out of the room check missed the store throughput (2.016 cycles against 2.000), so the RTL is unchanged; the
   registered issue-stage stall and the rebudget of the ready output are the work that remains. Setup repair after
   the tree and repair after global routing stay off at the top. Hold after global routing is -5.6 ps at FF.
-- **Pack verdict.** Sign-off of pack-11 missed hold at FF by 1.0 ps on 4 endpoints. The ECO stage now slows
-  cells on such paths by threshold voltage (ten scan flip-flops from LVT to RVT), and sign-off then read hold
-  +2.2 ps at FF; its whole run was cut off by the end of the session after the slack check, so the pack's
-  verdict is still to come. Its pending slack row is removed.
 - **Partition utilization.** Port and hold cells take the bank to 65.5% (target 53%) and the pack to 62.5%
   (target 58%).
 - The top's own logic is over its size cap (41,341 cells against 39,000), and the worst image columns at the
