@@ -109,10 +109,20 @@ link to those folders (and whose ``lib`` links to ``build/flow/lib``)::
     FLOW_LEVEL=sau_bank FLOW_BUILD=build/flow/sau_bank FLOW_BUILD_ROOT=build/flow FLOW_THREADS=1 \
       FLOW_CORNER=SS FLOW_VIEW_STAGE=cts openroad -exit -no_init flow/lib/views.tcl    # then TT and FF
 
-The abstract is the same as the final one, since the partitions' pins are placed in their floorplans and every
-routing layer up to M6 is already blocked by the power grid and macros. The timing views are not: the top's
-clock tree is then balanced against an estimated insertion delay, and ``signoff`` and the flat timing, which read
-the final views and parasitics, are the judges. ``make`` itself always builds the top against the final views.
+The early abstract has the same pins as the final one, since the partitions place their pins in their
+floorplans, but its obstructions are smaller: the routed partition has wires nearer its edges (on run bank-11,
+0.69 um further north and 0.11 um further south; on pack-11, 0.55 um further west). A top placed against early
+views therefore takes the final obstructions before global routing, once the partitions are routed:
+``flow/lib/final_obstructions.tcl`` adds each rectangle of the final abstract's OBS section to the partition's
+master in the top's clock-tree database, and stops on any line of that section that it cannot read::
+
+    FLOW_LEVEL=sau FLOW_BUILD=build/flow/sau FLOW_BUILD_ROOT=build/flow FLOW_THREADS=1 FLOW_STAGE=cts \
+      openroad -exit -no_init flow/lib/final_obstructions.tcl
+
+Global routing and the later stages then read the final views (``FLOW_BUILD_ROOT=build/flow``). The timing views
+also differ: the top's clock tree was balanced against an estimated insertion delay, and ``signoff`` and the flat
+timing, which read the final views and parasitics, are the judges. ``make`` itself always builds the top against
+the final views, and does not run this script.
 
 The project's own checks
 ------------------------

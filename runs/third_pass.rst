@@ -178,7 +178,8 @@ again on the committed flow (commit b67d1a4), on the same routed databases: the 
 cells and found no hold path under its margin of 0 (hold +1.6 ps at FF), and the pack's again made 15 setup and
 10 hold swaps (setup +16.9 ps at SS, hold +2.2 ps at FF). A whole ``signoff run signoff/sau_pack.toml --record -j
 4`` on that pack then gave ``SIGNOFF PASS sau_pack: 26 passed`` in 27 minutes; the run's figures are in
-``runs/signoff.csv``:
+``runs/signoff.csv``. A whole run on the rebuilt bank gave ``SIGNOFF PASS sau_bank: 27 passed`` again, with the
+same figures as before (setup +10.8 ps at SS, hold +1.6 ps at FF). The pack's run:
 
 ===================================== =====================================================
 Check or figure                       pack-11, after its hold ECO
