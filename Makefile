@@ -226,7 +226,8 @@ flat-timing-catches:
 	bash scripts/flat_timing.sh --source $(FLAT_SOURCE) --catches
 
 # Scan shift simulation of the top on the final gate-level netlists of every level, and its failure on a broken copy
-FINAL_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+# The scripts take the netlists in the order top, bank, pack.
+FINAL_NETLISTS = $(foreach level,sau sau_bank sau_pack,$(BUILD)/$(level)/final.v)
 .PHONY: scan-shift scan-shift-catches
 scan-shift: $(FINAL_NETLISTS)
 	tests/scan/run.sh $(FINAL_NETLISTS)
