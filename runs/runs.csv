@@ -54,3 +54,7 @@ pack-11,sau_pack,signoff,28341,3428,62.5,16.9,0.0,,2.2,,0,third_pass.rst,4
 top-11,sau,place,56809,,23.2,-6.3,-11.2,,,,,third_pass.rst,8
 top-11,sau,cts,73921,,,-228.8,-34405.3,,5.0,,,third_pass.rst,8
 top-11,sau,grt,73921,,28.0,-252.9,-58546.3,-252.9,-5.6,0,,third_pass.rst,8
+top-12,sau,grt,73921,,28.0,-235.2,-58471.8,-235.2,-9.9,0,,third_pass.rst,10
+top-12,sau,route,73921,,,,,,,,7362,third_pass.rst,10
+top-12a,sau,grt,73921,,28.0,-233.0,-50045.5,-233.0,-11.4,0,,third_pass.rst,10
+top-12a,sau,route,73921,,,,,,,,23260,third_pass.rst,10

@@ -131,42 +131,6 @@ placed. The stage then swapped ten flip-flops from LVT to RVT (``SDFHx1_ASAP7_75
 at FF and setup still +16.9 ps at SS, on the ECO's parasitics. The bank's hold (+1.6 ps) is above its margin
 of 0, so the bank's ECO finds no hold path; its stage was not run again with this code.
 
-The top
--------
-
-Run top-11 took the top from its synthesis through placement, the clock tree and global routing against the
-clock-tree views of bank-11 and pack-11, at eight threads:
-
-========================= ============= ============ ============= ===========
-Stage                     Setup at SS   TNS          Hold at FF    Instances
-========================= ============= ============ ============= ===========
-Placement                 -6.3 ps       -11.2 ps     (ideal clock) 56,809
-Clock tree and hold       -228.8 ps     -34,405 ps   +5.0 ps       73,921
-Global routing            -252.9 ps     -58,546 ps   -5.6 ps       73,921
-========================= ============= ============ ============= ===========
-
-The worst setup path after global routing runs from ``u_bank1``'s ``xb_ready`` output, which the bank's view
-gives 688 ps after the bank's clock pin (itself 332 ps after the top's clock root), through the issue stage's
-room check into the enable of the route stage's clock gate ``u_route.u_stage_gate``: 1,756 ps of arrival against
-1,503 ps required. The next paths end at the queues' entry gates from ``issue_op[1]``, and at the address
-stage's gates. These are the paths that the registered issue-stage stall and the rebudget of the bank's ready
-output are for; no repair of the flow closes 250 ps on them, and the top repairs no setup after the tree.
-
-The layout picture of the global-routed top (``runs/sau_grt.png``) shows the top's cells packed into the spine
-and the crossbar band between ``u_bank1`` and ``u_bank2`` nearly empty, although the band was sized for the
-merge, the queues and the collector. The placer drew them to the spine, toward the request pins and the pack; the
-cause of the empty band was not looked into further in this pass.
-
-The detailed router's first iteration took 1 hour 16 minutes and 26 GB and left 34,252 violations (top-9: 84,392
-after 2 hours 23 minutes, behind 12,813 overflows), most of them M2 end-of-line keep-outs (11,931) and M2 and M3
-shorts and spacings; the second left 7,276. The route was still running when this record was written, so the
-top has no finished layout, GDS or sign-off run on this floorplan.
-
-The partitions' final abstracts differ from the early ones in one respect: their obstructions reach further
-toward the pin edges, where the routed pin wires lie: the bank's 0.69 um further north and 0.11 um further south
-(0.949 to 72.803 um against 1.057 to 72.113 um), the pack's 0.55 um further west and 0.04 um further north. The top was routed against the early ones, so its wires may enter those strips;
-the top's sign-off run (DRC and LVS on the merged layout) is the test.
-
 A second whole ``signoff run`` on the mended layout passed placement, equivalence, the grid, LVS, electrical,
 parasitics and corners, and its slack check passed every item (setup +16.9 ps at SS, hold +2.2 ps at FF, in both
 modes) but the pending row, which had nothing left to cover and is removed. The run was then cut off by the end
@@ -205,3 +169,97 @@ hand, the new run failed (``pk_out_valid 1, expected 0, 4 edges after the first 
 runs passed; and ``signoff run --only bench,mutants`` (its own output folder, no verdict) then caught every
 mutant, 30 of 30 and 20 of 20 in control, mutant 111 by ``test=short_reset``. The second whole run above
 started before the bench changed, so its later checks are not counted.
+
+The top
+-------
+
+Run top-11 took the top from its synthesis through placement, the clock tree and global routing against the
+clock-tree views of bank-11 and pack-11, at eight threads:
+
+========================= ============= ============ ============= ===========
+Stage                     Setup at SS   TNS          Hold at FF    Instances
+========================= ============= ============ ============= ===========
+Placement                 -6.3 ps       -11.2 ps     (ideal clock) 56,809
+Clock tree and hold       -228.8 ps     -34,405 ps   +5.0 ps       73,921
+Global routing            -252.9 ps     -58,546 ps   -5.6 ps       73,921
+========================= ============= ============ ============= ===========
+
+The worst setup path after global routing runs from ``u_bank1``'s ``xb_ready`` output, which the bank's view
+gives 688 ps after the bank's clock pin (itself 332 ps after the top's clock root), through the issue stage's
+room check into the enable of the route stage's clock gate ``u_route.u_stage_gate``: 1,756 ps of arrival against
+1,503 ps required. The next paths end at the queues' entry gates from ``issue_op[1]``, and at the address
+stage's gates. These are the paths that the registered issue-stage stall and the rebudget of the bank's ready
+output are for; no repair of the flow closes 250 ps on them, and the top repairs no setup after the tree.
+
+The layout picture of the global-routed top (``runs/sau_grt.png``) shows the top's cells packed into the spine
+and the crossbar band between ``u_bank1`` and ``u_bank2`` nearly empty, although the band was sized for the
+merge, the queues and the collector. The placer drew them to the spine, toward the request pins and the pack; the
+cause of the empty band was not looked into further in this pass.
+
+The detailed router's first iteration took 1 hour 16 minutes and 26 GB and left 34,252 violations (top-9: 84,392
+after 2 hours 23 minutes, behind 12,813 overflows), most of them M2 end-of-line keep-outs (11,931) and M2 and M3
+shorts and spacings; the second left 7,276. The route was stopped by the end of that session, in its third
+iteration.
+
+The partitions' final abstracts differ from the early ones in one respect: their obstructions reach further
+toward the pin edges, where the routed pin wires lie: the bank's 0.69 um further north and 0.11 um further south
+(0.949 to 72.803 um against 1.057 to 72.113 um), the pack's 0.55 um further west and 0.04 um further north.
+Top-11 was routed against the early ones, so its wires could enter those strips; run top-12 below adds the final
+obstructions before global routing.
+
+Run top-12: the final obstructions, and the route's pace
+-------------------------------------------------------
+
+With both partitions signed off, run top-12 took top-11's clock-tree database, added the partitions' final
+obstructions to it (``flow/lib/final_obstructions.tcl``, ten rectangles a partition) and routed it against the
+final views (``FLOW_BUILD_ROOT=build/flow``), at ten threads, stage by stage by hand. Its placement and tree are
+top-11's, balanced against the clock-tree views.
+
+============================== ================================ ================================
+After global routing           top-11 (clock-tree views)        top-12 (final views, obstructions)
+============================== ================================ ================================
+Overflow, wirelength           0, 881,046 um                    0, 881,160 um
+Setup at SS                    -252.9 ps                        -235.2 ps (TNS -58,472 ps)
+Hold at FF                     -5.6 ps                          -9.9 ps (TNS -167.5 ps)
+============================== ================================ ================================
+
+Hold reads 4.3 ps worse against the final views, as a tree balanced against an early insertion delay leads one
+to expect. After global routing the flow also reported pins over the 320 ps slew limit at SS, the worst
+(up to 387 ps) on the scan-enable pins of ``g_queue[2]``'s head register; the top repairs nothing after global
+routing. The clock tree put 20 delay buffers (about 500 ps at SS) ahead of the top's register tree, to match the
+partitions' pins plus the insertion delay of their views (329 ps in the bank's), so the top's flip-flops sit
+about 600 to 790 ps after the clock root.
+
+The detailed route took 1 hour 2 minutes for its first iteration (33,582 violations) and 1 hour 30 minutes for
+its second (7,362), with about 28 GB. At that pace it could not end, and the top's final stage, GDS and sign-off
+could not follow, before the end of the session, so it was stopped in its third iteration. In both iterations
+most of the time went to a few tiles: the share from 50% to 60% alone took 18 to 23 minutes.
+
+Global routing had used 18% of M2's tracks and 33% of M3's, but under 2% of M6's and 7% of M7's, and the first
+iteration's violations were mostly M2 end-of-line keep-outs (11,775) and M2 and M3 shorts (2,853 and 1,522). A
+trial from the same database with the global router's track reserve raised to 60% on M2, 45% on M3 and 20% on
+M4 (15% above) moved wire up: M2 and M3 demand fell by 40% and 31%, M5 to M7 took it, wirelength rose 1.2% to
+891,949 um, overflow stayed 0 and setup at SS read -233.0 ps (TNS -50,046 ps). Hold got worse: -11.4 ps at FF
+and -17.8 ps at SS (TNS -1,947 ps against -167.5 ps), the worst on ``u_bank3``'s L2 outputs to the top's
+``l2_3_req_data`` ports, which the top's hold repair after global routing, still to come, will have to take
+up. This trial is run top-12a in ``runs/runs.csv``. Its first detailed iteration left 23,260
+violations (M2 end-of-line keep-outs 7,980, M2 shorts 831, M3 shorts 454) in 56 minutes, against 33,582 in 62
+minutes, at the same ten threads. The top's settings now carry those reserves; the trial's later iterations are
+given below where they ended within the session.
+
+The top's own checks that need no layout
+----------------------------------------
+
+``signoff run signoff/sau.toml --only bench,mutants,coverage,rtl`` (its own output folder, no verdict) ran on the
+committed RTL while the top routed: the bench passed 14 of 14 items (store 2 cycles, 4 independent atomics a
+cycle, same-address integer 1 and float 0.333 a cycle, atomic latency 12), coverage reached 99.9% of lines and
+99.9% of branches (3 points in constant functions not counted), and the mutants check caught 100% of the
+mutants and of the control mutants, with 11 set aside by the tool's rule (idle RAM pins, unused reads, word
+order or scan mode). Its ``rtl`` check could not run, since it reads the top's final database, which does not
+exist on this floorplan.
+
+``make scan-shift`` and ``make scan-shift-catches`` passed the final netlists in level order (bank, pack, top),
+while ``tests/scan/run.sh`` and ``catches.sh`` read them as top, bank, pack; the Makefile now passes them in the
+scripts' order. The second pass's record names ``tests/scan/run.sh`` for its shift, which passed; the script
+stops on a netlist whose chains miss the expected lengths, so that run cannot have taken make's order, and its
+figures stand. The corrected target has not been run on this floorplan, which has no final top netlist.

@@ -50,6 +50,12 @@ set mesh_pitch 10.8
 set setup_repair_options {}
 
 # Routing
+# Global-route track reserves: with the stock 15% on every layer, the top's global route put 18% of M2's and 33%
+# of M3's tracks to use but under 7% of M6's and M7's, and the detailed router's first iteration left 33,582
+# violations, most of them M2 end-of-line keep-outs and M2 and M3 shorts (run top-12). With these reserves, on
+# the same placement and tree, M2 and M3 carried 40% and 31% less wire, the first iteration left 23,260 and took
+# 56 minutes against 62 at ten threads (runs/third_pass.rst).
+set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.2}
 # Repair after global routing is skipped. Its wire buffers landed over the partitions, where no row lies within
 # the legalizer's reach (DPL-0036 on 79 buffers), after 25 minutes of repair.
 set global_route_repair 0

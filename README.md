@@ -18,16 +18,20 @@ the routed pack of run pack-11 in `runs/sau_pack_final.png`; `runs/sau_final.png
 The design is **not signed off**. Both partitions are: `signoff` gives **SIGNOFF PASS sau_bank** on run
 bank-11, after an ECO of 31 threshold-voltage swaps, and **SIGNOFF PASS sau_pack** on run pack-11, after an ECO
 of 15 swaps for setup and 10 for hold (setup +16.9 ps at SS, hold +2.2 ps at FF). The top, on a floorplan whose
-spine was widened to the pack's pin span, routes globally with no overflow; its detailed route was still
-running when these figures were written (7,276 violations after its second iteration), so it has no layout and
-no sign-off run on this floorplan, and its setup misses (about 250 ps at SS) are structural. The RTL is frozen
-at commit 21f78d1 (see below).
+spine was widened to the pack's pin span, routes globally with no overflow against the partitions' final views
+(run top-12), but its detailed route takes an hour or more an iteration (33,582 violations after the first,
+7,362 after the second) and was stopped, so the top has no layout, GDS or whole sign-off run on this floorplan;
+its setup misses (about 235 ps at SS) are structural. Higher global-route track reserves on M2 to M4, now in the
+top's settings, cut the first iteration's violations by 31% in a trial (run top-12a). The RTL is frozen at
+commit 21f78d1 (see below).
 
 The table holds the specification's targets against the figures measured so far. Each figure names its run in
 `runs/runs.csv`. Runs bank-11, pack-11 and top-11 were built from synthesis with the flow of commit 856c34c
 (the pack's hold ECO with that of commit ce83465; both partitions' ECO, final, GDS and view stages ran again by
 `make` on the flow of commit b67d1a4 before their sign-off runs), the partitions by `make` at seven threads and the
-top stage by stage at eight threads against views of the partitions' clock-tree databases; runs top-9 and
+top stage by stage at eight threads against views of the partitions' clock-tree databases; run top-12 took
+top-11's clock-tree database with the final obstructions added and routed it against the final views at ten
+threads, with the flow of commit b073715 (run top-12a: the same with the reserves of this commit); runs top-9 and
 pack-8 used commits 8b753bf and 788b5f6. The records are `runs/third_pass.rst` for this pass and
 `runs/second_pass.rst`, `runs/first_full_pass.rst`, `runs/top_clock_tree.rst`, `runs/flat_timing.rst` and
 `runs/scan_shift.rst` before it. Timing figures are at SS for setup and FF for hold, with 5% derates and the
@@ -45,10 +49,10 @@ register files' typical-only view derated by 10%, so every figure that involves 
 | Channels between partitions | at most 12 um, plain | 2.86 um between banks, 5.40 um bank to pack | top-11 (`scripts/report_physical.tcl`) |
 | Bank: WNS / hold at sign-off | met in every mode and corner | setup +10.8 ps at SS, hold +1.6 ps at FF, slew and capacitance clean | bank-11 `signoff` |
 | Pack: WNS / hold at sign-off | met in every mode and corner | setup +16.9 ps at SS, hold +2.2 ps at FF after the hold ECO (hold -1.0 ps on 4 endpoints before it), slew and capacitance clean | pack-11 `signoff` |
-| Top: WNS / hold at sign-off | as above | not judged on this floorplan; after global routing setup -252.9 ps at SS and hold -5.6 ps at FF (flow figures), **open** | top-11 |
+| Top: WNS / hold at sign-off | as above | not judged on this floorplan; after global routing against the final views setup -235.2 ps at SS and hold -9.9 ps at FF (flow figures), **open** | top-12 |
 | Bank: routing | no violations | none after seven iterations; sign-off's routing, DRC and LVS checks pass | bank-11 |
 | Pack: routing | no violations | none after twelve iterations; sign-off's routing and LVS checks pass | pack-11 |
-| Top: routing | no overflow, no violations | no global-route overflow; 7,276 violations after the second detailed iteration, route still running, **open** | top-11 |
+| Top: routing | no overflow, no violations | no global-route overflow; 33,582 violations after the first detailed iteration and 7,362 after the second, route stopped; 23,260 after the first with the new track reserves, **open** | top-12, top-12a |
 | SLVT share | at most 35% at each level | 0% (LVT and RVT only) at every level | bank-11, top-11 (`scripts/report_physical.tcl`) |
 | IR drop | at most 3% per rail with 2.5 mW a register file (top 2%, partitions 1% each) | bank 0.95% (6.6 mV) against 1%; pack 0.27% (1.9 mV) against 1%; top not measured, **open** | bank-11, pack-11 `signoff` |
 | Scan chains | at most 3,000 flip-flops each | 18 chains of 2,301 to 2,304, all shifted end to end on the final netlists of top-9, bank-8 and pack-8 | `runs/second_pass.rst` |
@@ -58,24 +62,28 @@ register files' typical-only view derated by 10%, so every figure that involves 
 | Same-address integer atomics | 1 per cycle | 1.000 | `test=workload` |
 | Same-address float atomics | 1 per 3 cycles | 0.333 | `test=workload` |
 | Atomic latency, hit | at most 14 cycles | 12 (integer 10, float 12) | `test=workload` |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20 in control; pack 30 of 30 and 20 of 20 in control, with the one-edge reset test that caught the last survivor (`signoff run --only bench,mutants`); top 30 of 30 and 20 of 20 (top-9) | `signoff` |
-| Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100% of lines and branches; top passed (2 points uncovered, top-9) | `signoff` |
-| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-11); pack **SIGNOFF PASS** (pack-11, after its hold ECO; **SIGNOFF FAIL** before it, on hold at FF); top: no run on this floorplan (top-9's run stopped for memory) | `build/signoff/LEVEL/` |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20 in control; pack 30 of 30 and 20 of 20 in control, with the one-edge reset test that caught the last survivor (`signoff run --only bench,mutants`); top 100% of mutants and of control mutants (11 set aside by the tool's rule and drawn again), on this RTL (`signoff run --only`) | `signoff` |
+| Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100% of lines and branches; top 99.9% of lines and 99.9% of branches (`signoff run --only`, this RTL) | `signoff` |
+| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-11); pack **SIGNOFF PASS** (pack-11, after its hold ECO; **SIGNOFF FAIL** before it, on hold at FF); top: no whole run on this floorplan (top-9's run stopped for memory) | `build/signoff/LEVEL/` |
 
 Open items, each with its cause in the run records or in `signoff/pending`:
 
-- **Top layout and sign-off.** The top's detailed route on the widened floorplan (run top-11) left 34,252
-  violations after its first iteration and 7,276 after its second, and was still running when these figures
-  were written. The top therefore has no GDS or sign-off run on this floorplan; its last whole run (top-9) was
-  stopped for memory before lvs, routing, drc and ir. The top was placed and routed against views of the
-  partitions' clock-tree databases, whose obstructions stop up to 0.69 um short of the final ones at the pin
-  edges, so its DRC and LVS on the merged layout are still to be seen.
-- **Top timing.** The top misses setup by 252.9 ps at SS after global routing. The worst paths run from each
-  bank's ready output (688 ps after the bank's clock pin) through the issue stage's room check into the route and
+- **Top layout and sign-off.** Run top-12 (top-11's placement and tree, the partitions' final obstructions
+  and views) routed globally with no overflow, but its detailed route took 1 hour 2 minutes for the first
+  iteration (33,582 violations, mostly M2 end-of-line keep-outs and M2 and M3 shorts) and 1 hour 30 minutes
+  for the second (7,362), and was stopped; the top therefore has no GDS or whole sign-off run on this floorplan
+  (its last, top-9, stopped for memory before lvs, routing, drc and ir). Global routing had used under 7% of M6
+  and M7; with reserves of 60%, 45% and 20% on M2, M3 and M4, the first iteration left 23,260 violations in 56
+  minutes (run top-12a), and the top's settings now carry those reserves. A top built by `make` from them has not
+  run.
+- **Top timing.** The top misses setup by 235.2 ps at SS after global routing against the final views (top-12).
+  The worst paths run from each bank's ready output (about 600 ps after the bank's clock pin) through the issue stage's room check into the route and
   address stages' clock-gate enables, and from `issue_op` into the queues' entry gates. Taking the bank's ready
   out of the room check missed the store throughput (2.016 cycles against 2.000), so the RTL is unchanged; the
   registered issue-stage stall and the rebudget of the ready output are the work that remains. Setup repair after
-  the tree and repair after global routing stay off at the top. Hold after global routing is -5.6 ps at FF.
+  the tree and repair after global routing stay off at the top. Hold after global routing is -9.9 ps at FF
+  (top-12), and -11.4 ps at FF and -17.8 ps at SS with the new reserves (top-12a, on the L2 outputs of
+  `u_bank3`), and pins exceed the slew limit; the top has no repair after global routing yet.
 - **Partition utilization.** Port and hold cells take the bank to 65.5% (target 53%) and the pack to 62.5%
   (target 58%).
 - The top's own logic is over its size cap (41,341 cells against 39,000), and the worst image columns at the
