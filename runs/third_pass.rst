@@ -244,8 +244,10 @@ and -17.8 ps at SS (TNS -1,947 ps against -167.5 ps), the worst on ``u_bank3``'s
 ``l2_3_req_data`` ports, which the top's hold repair after global routing, still to come, will have to take
 up. This trial is run top-12a in ``runs/runs.csv``. Its first detailed iteration left 23,260
 violations (M2 end-of-line keep-outs 7,980, M2 shorts 831, M3 shorts 454) in 56 minutes, against 33,582 in 62
-minutes, at the same ten threads. The top's settings now carry those reserves; the trial's later iterations are
-given below where they ended within the session.
+minutes, at the same ten threads. Its second iteration had not ended when the session closed; at 70% of it the
+trial stood at 7,709 violations after 1 hour 4 minutes, where top-12 had stood at 13,310 after 1 hour 8
+minutes. The few slow tiles stayed slow (the share from 50% to 60% took 22 minutes). The top's settings now
+carry those reserves.
 
 The top's own checks that need no layout
 ----------------------------------------
