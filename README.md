@@ -31,7 +31,7 @@ The table holds the specification's targets against the figures measured so far.
 `make` on the flow of commit b67d1a4 before their sign-off runs), the partitions by `make` at seven threads and the
 top stage by stage at eight threads against views of the partitions' clock-tree databases; run top-12 took
 top-11's clock-tree database with the final obstructions added and routed it against the final views at ten
-threads, with the flow of commit b073715 (run top-12a: the same with the reserves of this commit); runs top-9 and
+threads, with the flow of commit b073715 (run top-12a: the same with the track reserves that commit a174e5f adds to the top's settings); runs top-9 and
 pack-8 used commits 8b753bf and 788b5f6. The records are `runs/third_pass.rst` for this pass and
 `runs/second_pass.rst`, `runs/first_full_pass.rst`, `runs/top_clock_tree.rst`, `runs/flat_timing.rst` and
 `runs/scan_shift.rst` before it. Timing figures are at SS for setup and FF for hold, with 5% derates and the
