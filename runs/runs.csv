@@ -58,3 +58,5 @@ top-12,sau,grt,73921,,28.0,-235.2,-58471.8,-235.2,-9.9,0,,third_pass.rst,10
 top-12,sau,route,73921,,,,,,,,7362,third_pass.rst,10
 top-12a,sau,grt,73921,,28.0,-233.0,-50045.5,-233.0,-11.4,0,,third_pass.rst,10
 top-12a,sau,route,73921,,,,,,,,23260,third_pass.rst,10
+top-13,sau,route,73921,,,,,,,,2619,third_pass.rst,14
+top-13,sau,final,73921,,28.0,-247.7,-47663.4,-233.0,-19.8,0,2619,third_pass.rst,14

@@ -1,4 +1,21 @@
 name,figure,value
+sau,bench_atomic_latency,12
+sau,bench_atomic_rate,4
+sau,bench_same_float_rate,0.333
+sau,bench_same_int_rate,1
+sau,bench_store_cycles,2
+sau,cell_area_um2,10751.7
+sau,core_area_um2,87616.8
+sau,die_area_um2,88959.8
+sau,excepted_endpoints,0
+sau,exceptions,2
+sau,hold_slack_ns,-0.019807
+sau,period_ns,1.176
+sau,power_mw,189.95
+sau,setup_slack_ns,-0.247737
+sau,synth_cells,46600
+sau,timed_endpoints,63146
+sau,wire_length_um,747273
 sau_bank,cell_area_um2,4625.3
 sau_bank,core_area_um2,9363.95
 sau_bank,die_area_um2,9806.83

@@ -265,3 +265,137 @@ while ``tests/scan/run.sh`` and ``catches.sh`` read them as top, bank, pack; the
 scripts' order. The second pass's record names ``tests/scan/run.sh`` for its shift, which passed; the script
 stops on a netlist whose chains miss the expected lengths, so that run cannot have taken make's order, and its
 figures stand. The corrected target has not been run on this floorplan, which has no final top netlist.
+
+Run top-13: the top routed, streamed and signed off, however dirty
+-----------------------------------------------------------------
+
+Run top-13 took trial top-12a's global route (top-11's placement and tree, the partitions' final obstructions and
+views, and the track reserves of commit a174e5f, which the top's settings carry) and routed it in detail at
+fourteen threads, by hand with the committed stage scripts (``flow/lib/route.tcl``, ``eco.tcl``, ``final.tcl``)
+and the stream recipe of the Makefile. To leave time for the final stage, the GDS and a whole sign-off run in one
+session, the detailed route was capped at three iterations (``route_iterations`` set to 2 in a wrapper around
+``flow/lib/route.tcl``); ``make`` sets no cap and routes until the router stops.
+
+============================ =============== =============== ===============
+Detailed routing, top-13     Violations      Time            Memory
+============================ =============== =============== ===============
+Pin access and set-up        \-              6 min           3.4 GB
+Iteration 0                  23,260          37 min          29 GB
+Iteration 1                  3,753           54 min          34 GB (peak)
+Iteration 2                  2,619           46 min          29 GB
+============================ =============== =============== ===============
+
+The same iterations took 56 and (at 70%) 64 minutes at ten threads in the trial, and gave the same counts. The
+2,619 violations left are mostly M2 end-of-line keep-outs (1,176), M3 metal spacing (282), M2 end-of-line
+spacing (207), M4 end-of-line keep-outs (150) and M2 shorts (92). They lie spread over the spine, with at most
+166 in any 20 um square, so they come from the spine's density as a whole rather than from one spot. The routed
+wire is 747,273 um with 776,458 vias, and the router's antenna check found no violations.
+
+The top has no ECO settings, so the ECO stage passed the routed database through. The final stage took 6 minutes
+and the stream 1 minute. The flow's final report, on its own extraction read back for each corner, gives setup
+-247.7 ps at SS (TNS -47,663 ps) and +181.2 ps at FF, hold -26.9 ps at SS and -19.8 ps at FF, and 73 pins over
+the 320 ps slew limit (up to 488 ps). ``runs/sau_final.png`` is the routed top.
+
+``scripts/report_physical.tcl`` on the final database: utilization of the top's free area 28.0% (10,987 of
+39,263 um2), SLVT share 0% (0 of 65,851 cells), channels 2.86 um between the banks of each pair and 5.40 um from
+``u_bank0`` to ``u_pack`` (at most 12 um), and the keep-out holds no cell, pin or net below M8 (top-9 had one
+signal net there).
+
+The scan shift simulation (``tests/scan/run.sh`` on the final netlists of top-13, bank-11 and pack-11) shifted a
+marker, 0011 and a random pattern through all 18 chains and reported SCAN PASS: chains 0 to 3 hold 2,304 of the
+top's flip-flops each, the pack's two chains 2,304 and 2,301 (1,040 and 1,041 inside the pack), and each bank's
+three chains 2,304 (2,162, 2,162 and 2,160 inside).
+
+Flat timing of top-13
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.sh`` read the final netlists of top-13, bank-11 (once for each of the four bank instances,
+with its instance path) and pack-11 with their extracted parasitics, in both modes at SS and FF. It ran twice:
+on the flow's final parasitics (``--source flow``), as soon as the top's final stage had ended, and on
+sign-off's (``--source signoff``, make's default) once the top's sign-off run had extracted them. The func SS
+tables of the two runs are the same to the tenth of a picosecond.
+
+============ ============== ================= ============== =================
+Session      Setup WNS      Setup TNS         Hold WNS       Hold TNS
+============ ============== ================= ============== =================
+func SS      -263.4 ps      -49,332 ps        -17.5 ps       -41.2 ps
+func FF      +179.8 ps      0                 -24.6 ps       -403.3 ps
+shift SS     +5,108.8 ps    0                 -17.5 ps       -41.2 ps
+shift FF     +5,473.8 ps    0                 -24.6 ps       -403.3 ps
+============ ============== ================= ============== =================
+
+Worst slack through the banks' pins, func (ps; from ``ports.txt``):
+
+======== ====================== ====================== ====================== ======================
+Bank     Crossbar in, setup SS  Ready out, setup SS    L2 in, setup SS        Hold FF, worst group
+======== ====================== ====================== ====================== ======================
+u_bank0  +321.9                 -218.3                 -119.8                 +6.4 (L2 out)
+u_bank1  +415.4                 -263.4                 -95.5                  +15.5 (L2 out)
+u_bank2  +324.5                 -165.9                 -121.3                 -24.6 (return out, 6 pins)
+u_bank3  +66.6                  -191.2                 -148.8                 -6.3 (other out, 2 pins)
+======== ====================== ====================== ====================== ======================
+
+Against top-9's figures on the old floorplan (crossbar inputs -1,596 ps and the ready output -592 ps at SS,
+ready-output hold down to -228 ps at FF), the widened spine and the new tree moved the crossbar inputs to a
+positive margin and halved the ready output's miss; the ready output's hold now has 127 ps or more. The worst
+bank is ``u_bank1``, on its ready output (-263.4 ps at SS, through the issue stage into the queues' entry gates),
+and ``u_bank3`` is worst on its L2 inputs (-148.8 ps) and on hold at FF: -6.3 ps on two other outputs
+(its scan output into the return collector) and -3.8 ps on its L2 outputs (74 pins below zero). The pack's pins
+pass at both corners (setup +66.5 ps, hold +36.1 ps at the least).
+
+Each session ends with the script's own FAIL: on each bank's ready output (and at FF on two more groups of
+``u_bank2``), path search finds a worse slack than the bound that the script takes from the slacks of the pin's
+loads (hold at FF through ``u_bank0/xb_ready``: 169.4 ps by path search, 214.3 ps at its only load). A probe
+session showed that the path found runs through that very load, ``place15915/A``, whose own min slack OpenSTA
+reads as 214.3 ps, so the bound's premise (a load's slack is at most that of any path through it) does not hold
+here. The cause was not found; the tables report the path search's value, the lower of the two, and the check
+stays failed.
+
+Sign-off of top-13
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sau.toml --record -j 10`` ran on top-13's final database and GDS, with the final views and
+layouts of bank-11 and pack-11, while the flat timing and the scan shift ran beside it. Its pending rows were
+those of commit a174e5f, written for run top-12 before the top had a layout; they were rewritten for top-13 after
+the run (``signoff/pending``).
+
+Passed: lock, design, bench (14 of 14), structure, equiv (6 of 6, compared with ``scan_en`` at 0; the chains'
+outputs not compared), coverage, crossings, gatesim (22 of 22), placement, mutants, grid, parasitics, corners,
+power, rtl, exceptions, constrained and sdc. Not applicable: antenna (the kit has no rules), rebuilt and frozen
+(nothing listed).
+
+Failed, and not on the pending list, so the verdict is a FAIL:
+
+- clocks: at TT, 51 of 13,452 register clock pins have more than the 60 ps clock slew limit, the worst 100.8 ps
+  at ``g_queue[0].u_queue.entry_record[407]``, behind the leaf buffers of queue 0's entry clock gates (about ten
+  flip-flops a leaf net). The cause was not analysed.
+- macros: ten differences for each partition between the abstract in the top's database and the final LEF (the
+  obstructions on M2 to M6 and more). Top-13's masters are the clock-tree abstracts with the final obstructions
+  added (``flow/lib/final_obstructions.tcl``), which sign-off rightly reads as a different abstract. A top placed
+  against the final views, as ``make sau`` does, carries the final LEFs.
+
+Failed on the pending list (open):
+
+- size: 41,341 cells against 39,000, as before.
+- electrical: 73 pins over the 320 ps slew limit at SS in both modes, up to 488 ps. Sixty are inverters after
+  queue 3's head-data flip-flops (seven more queue 2's), which drive the crossbar nets south to ``u_bank3``'s pins;
+  the top repairs nothing after global routing.
+- slack: setup -247.7 ps at SS (``issue_op[1]`` into queue 0's entry gates; 1,065 of 30,007 endpoints, TNS
+  -47.05 ns), which the flow's final report gave to the tenth; hold -19.8 ps at FF and -13.3 ps at TT
+  (``u_bank2``'s return data into the collector) and -9.0 ps at SS (``u_bank3``'s scan output into a collector
+  flip-flop's scan input), and output hold -5.5 ps at SS and -3.8 ps at FF on ``u_bank3``'s L2 outputs. Shift
+  mode has the same hold misses and meets setup.
+- routing: 2,362 violations in 23 rule and layer items (the router counted 2,619), no open net, no wire
+  outside the die or above M7.
+- lvs: the GDS's metal traced to the cells' pins found 110 shorts (clock, supply and signal nets), the
+  router's violations that iteration 2 left.
+- drc: 185 markers in 12 judged rules on 189 of the die's 943 windows (M4 spacing 84, V4 spacing 49, M4 bends
+  28, and fewer in nine more); 122,379 markers in 17 rules that stock blocks break too are not judged.
+- ir: static drop 4.1% on VDD (29.0 mV at ``u_bank1``) and 3.9% on VSS (27.1 mV at ``u_bank2``) against the
+  top's 2%. The supplies enter only at the top's ten M9 pin shapes a rail, and the worst points lie over the banks
+  in the middle of the die's height.
+
+The run ended with ``SIGNOFF FAIL sau (not signed off): 20 passed; failed: macros, clocks; open: size, routing,
+ir, drc, lvs, slack, electrical`` after 2 hours 22 minutes (DRC's 189 windows and the routing check's tiles took
+most of it; its main process held 20 GB). Its 17 figures are in ``runs/signoff.csv``: die 88,960 um2, cell area
+10,752 um2, wire 747,270 um, power 190 mW, setup -0.248 ns, hold -0.020 ns.
