@@ -384,7 +384,8 @@ Failed on the pending list (open):
   -47.05 ns), which the flow's final report gave to the tenth; hold -19.8 ps at FF and -13.3 ps at TT
   (``u_bank2``'s return data into the collector) and -9.0 ps at SS (``u_bank3``'s scan output into a collector
   flip-flop's scan input), and output hold -5.5 ps at SS and -3.8 ps at FF on ``u_bank3``'s L2 outputs. Shift
-  mode has the same hold misses and meets setup.
+  mode has the same hold misses and meets setup (+5,111.5 ps at SS). Setup passes at TT (+82.3 ps) and FF
+  (+194.3 ps), where the worst path is the L2 input ``l2_3_rsp_id[1]`` into ``u_bank3``.
 - routing: 2,362 violations in 23 rule and layer items (the router counted 2,619), no open net, no wire
   outside the die or above M7.
 - lvs: the GDS's metal traced to the cells' pins found 110 shorts (clock, supply and signal nets), the

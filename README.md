@@ -54,7 +54,7 @@ register files' typical-only view derated by 10%, so every figure that involves 
 | Channels between partitions | at most 12 um, plain | 2.86 um between banks, 5.40 um bank to pack; no cell, pin or net below M8 in the keep-out | top-13 (`scripts/report_physical.tcl`) |
 | Bank: WNS / hold at sign-off | met in every mode and corner | setup +10.8 ps at SS, hold +1.6 ps at FF, slew and capacitance clean | bank-11 `signoff` |
 | Pack: WNS / hold at sign-off | met in every mode and corner | setup +16.9 ps at SS, hold +2.2 ps at FF after the hold ECO (hold -1.0 ps on 4 endpoints before it), slew and capacitance clean | pack-11 `signoff` |
-| Top: WNS / hold at sign-off | as above | setup -247.7 ps at SS (1,065 of 30,007 endpoints), hold -19.8 ps at FF (65 endpoints) and -5.5 ps at SS on the L2 outputs, both modes; 73 pins over the 320 ps data slew limit (queue head-data inverters driving the crossbar nets south); clock slew 100.8 ps at TT on 51 register clock pins (limit 60), **open** | top-13 `signoff` |
+| Top: WNS / hold at sign-off | as above | setup -247.7 ps at SS (1,065 of 30,007 endpoints; +82.3 ps at TT, +194.3 ps at FF; shift +5,111.5 ps at SS), hold -19.8 ps at FF (65 endpoints) and -5.5 ps at SS on the L2 outputs, both modes; 73 pins over the 320 ps data slew limit (queue head-data inverters driving the crossbar nets south); clock slew 100.8 ps at TT on 51 register clock pins (limit 60), **open** | top-13 `signoff` |
 | Bank: routing | no violations | none after seven iterations; sign-off's routing, DRC and LVS checks pass | bank-11 |
 | Pack: routing | no violations | none after twelve iterations; sign-off's routing and LVS checks pass | pack-11 |
 | Top: routing | no overflow, no violations | no global-route overflow; 23,260 violations after the first detailed iteration, 3,753 after the second and 2,619 after the third, where the route was capped; sign-off: 2,362 routing violations and no open net, 110 shorts in its LVS trace and 185 markers in 12 judged DRC rules on 189 of 943 windows, **open** | top-13, top-13 `signoff` |
