@@ -141,11 +141,31 @@ Sink            Position (um)         Distance from the top's ``clk`` pin
 ``u_pack/clk``  44.08, 364.50         154 um
 =============== ===================== ============================================================
 
-The builder treats clock gates and partition pins alike as sinks with their own insertion delay. It puts them on
-an H-tree of their own, builds a tree below each gate, and then balances the branches with delay buffers. At the
-top it takes each partition's insertion delay from the clock tree paths of its timing view, which gives the
-top's own flip-flops a chain of about 20 delay buffers. In run top-11 they sat 645 to 771 ps after the root at
-SS, 54 to 114 ps after the partitions' registers (see the clock structure record).
+The builder treats clock gates and partition pins alike as sinks with their own insertion delay, and for a
+partition it takes the mean of the longest rising and falling tree paths of its view (bank view at SS: 345.9 and
+379.3 ps). The partition's registers lie between its shortest and longest paths (240.3 to 345.9 ps), so with the
+partitions on its tree the builder put about 20 delay buffers ahead of the top's own flip-flops, which sat 645 to
+771 ps after the root at SS, about 110 ps after the banks' registers (run top-11; run top-15 the same).
+
+The top therefore takes its partitions off the clock while the builder makes its own tree, as it does the
+register files, and taps each partition's ``clk`` pin from that tree afterwards. Each pin gets a BUFx12 just
+outside the partition's halo beside the pin, fed from the tree net that brings the partition's register midpoint
+(the pin's arrival plus the mean of its view's shortest and longest tree paths) nearest the mean clock arrival
+of the top's own flip-flops. The script ranks the tree's buffers by a rough estimate of the pin's arrival, times
+the eight best with wire parasitics estimated from placement, and keeps the nearest. The earliest nets of the
+tree, the root buffer's output and the first delay buffers, reach the bank pins in 168 to 208 ps, 20 to 60 ps
+after the target, so the banks' registers end up a little after the top's own, which the paths from the top into
+the banks (the pass-through L2 inputs, the queues' records) gain from. Run top-16 (``flow/sau/clock.tcl``):
+
+============================ ============================= =====================================
+Tree at SS, estimated wires  Run top-15 (builder balances)  Run top-16 (partitions tapped)
+============================ ============================= =====================================
+Top's own flip-flops, mean   about 710 ps                   478.0 ps
+Bank ``clk`` pins            285 to 300 ps                  188.4 to 207.9 ps
+Banks' register mid - own    about -110 ps                  +3.5 to +23.0 ps; pack +3.6 ps
+Setup after global routing   -74.0 ps (TNS -839.2 ps)       -8.8 ps (TNS -26.8 ps)
+Hold after global routing    +0.7 ps at FF                  -13.2 ps at FF (two L2 inputs of u_bank0)
+============================ ============================= =====================================
 
 The register files are taken off the clock while the tree is built, because the builder would otherwise put them
 on a tree of their own that clocks them well ahead of the flip-flops. Each then gets a buffer beside the nearest

@@ -41,8 +41,10 @@ The tree is built from each level's ``clk`` port with BUFx12 at the root and BUF
 delay estimated on M5, where the trunks run. The register files' clock pins are taken off the clock while the
 tree is built, because the builder would otherwise give them a tree of their own that clocks them well ahead of
 the flip-flops. After the tree, each register file gets its own buffer beside its clock pins, fed from the input
-of the nearest leaf buffer of the flip-flops' tree. At the top, the partitions' ``clk`` pins are sinks whose
-insertion delay the builder reads from their timing views.
+of the nearest leaf buffer of the flip-flops' tree. At the top, the partitions' ``clk`` pins are taken off the
+clock as well while the builder makes the top's own tree, and each is then tapped from that tree through a
+BUFx12 beside the pin, from the net that brings the partition's registers nearest the top's own in mean (see the
+floorplan document, Clocking).
 
 The SDC is read again once the tree exists, with ``clock_tree_built`` set, so that the port budgets count from
 the registers' mean clock arrival. Setup is repaired at SS and hold at FF, with a hold margin of 5 ps, because
@@ -84,13 +86,15 @@ and hold gets no worse. Scan flip-flops may be swapped, although synthesis and r
 the swap only changes the flavor of a flip-flop already placed. These swaps join the list that ``eco_apply.tcl``
 applies.
 
-Settings of this pass
----------------------
-
-Two settings of the top hold it to a working session, and its ``setup.tcl`` gives their reason. The top repairs
-no setup after the clock tree (``setup_repair_options``), because its worst paths need RTL work, and it skips
-repair after global routing (``global_route_repair``), whose buffers could not be legalized over the partitions.
-Remove these settings to run the full flow. Every level routes to the end.
+The top's ECO adds cells as well (``flow/sau/eco.tcl``), because after global routing it still missed setup on
+one internal path, hold on two L2 inputs into ``u_bank0`` that the hold repair had left (RSZ-0064), and the slew
+limit on 130 pins where timing repair had taken out or moved buffers after the slew repair. On the extracted
+parasitics it repairs slew and capacitance, setup at SS with a margin of 10 ps and hold at FF with the flow's
+5 ps, and then puts a delay cell (HB2xp67) ahead of the load pin of each hold miss that repair left, up to four on
+one path, keeping each only if setup holds its margin. It legalizes the new and resized cells, takes the wires
+off every net whose pins changed or whose cells moved or changed master, routes those nets again, globally in
+incremental mode and then in detail around the rest, and writes ``eco.odb`` itself; ``eco_changes.txt`` lists
+every added, resized or moved cell. It ends the session, so the swap-only steps of the stage do not run there.
 
 Partition views
 ---------------
