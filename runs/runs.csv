@@ -79,3 +79,9 @@ bank-15,sau_bank,final,,,,16.2,0.0,0.1,0.3,,0,fifth_pass.rst,7
 pack-15,sau_pack,final,,,,15.9,0.0,1.4,4.5,,0,fifth_pass.rst,7
 top-15,sau,cts,,,,-51.0,-382.0,,5.0,,,fifth_pass.rst,14
 top-15,sau,grt,,,,-74.0,-839.2,-74.0,0.7,0,,fifth_pass.rst,14
+bank-16,sau_bank,final,,,,16.2,0.0,0.1,0.3,,0,sixth_pass.rst,7
+pack-16,sau_pack,final,,,,15.9,0.0,1.4,4.5,,0,sixth_pass.rst,7
+top-16,sau,cts,,,,0.1,0.0,,-9.6,,,sixth_pass.rst,14
+top-16,sau,grt,,,,-8.8,-26.8,-8.8,-13.2,0,,sixth_pass.rst,14
+top-16,sau,route,,,,,,,,,0,sixth_pass.rst,14
+top-16,sau,final,,,,-26.5,-263.0,-8.8,4.5,,0,sixth_pass.rst,14

@@ -1,8 +1,15 @@
 # Top netlist with a second driver on the net of u_bank0/xb_ready
 # Expect: hold slack through the xb out pins of u_bank0 without CRPR is .* by path search but .* at their loads
-export FLAT_CASE_NET='\g_queue[0].u_queue.xb_ready ' FLAT_CASE_SOURCE_NET=_13192_
-if ! grep -q -F ".xb_ready($FLAT_CASE_NET)" $FLAT_CASE_TOP_NETLIST || ! grep -q -F ".QN($FLAT_CASE_SOURCE_NET)" $FLAT_CASE_TOP_NETLIST; then
-  echo "flat: $FLAT_CASE_TOP_NETLIST has no net $FLAT_CASE_NET or $FLAT_CASE_SOURCE_NET to short"
+# The nets are looked up in the netlist: the one on u_bank0's xb_ready pin, and the first flip-flop output (QN).
+FLAT_CASE_NET=$(awk '
+    /^ *sau_bank +u_bank0 *\(/ { inside = 1 }
+    inside && match($0, /\.xb_ready\(.*\)/) { print substr($0, RSTART + 10, RLENGTH - 11); exit }
+    inside && /\);/ { inside = 0 }' $FLAT_CASE_TOP_NETLIST)
+FLAT_CASE_SOURCE_NET=$(awk 'match($0, /\.QN\(.*\)/) { print substr($0, RSTART + 4, RLENGTH - 5); exit }' \
+  $FLAT_CASE_TOP_NETLIST)
+export FLAT_CASE_NET FLAT_CASE_SOURCE_NET
+if [ -z "$FLAT_CASE_NET" ] || [ -z "$FLAT_CASE_SOURCE_NET" ]; then
+  echo "flat: $FLAT_CASE_TOP_NETLIST has no net on u_bank0/xb_ready or no flip-flop output to short"
   return 1
 fi
 awk '/^endmodule/ && !done {
