@@ -4,7 +4,9 @@ Sixth pass: the top's clock taps and its ECO (bank-16, pack-16, top-16)
 The build machine was replaced again before this pass, and the build folder was empty. ``make`` rebuilt both
 partitions from synthesis at seven threads each, side by side, on the flow and RTL of commit 0aa4a3e, and the
 top at 14 threads. This machine is about 2.5 times as fast as the last one: the bank's detailed route took 38
-minutes (2,308 s) against 1 h 49 min. ``runs/stage_times.csv`` gives every stage's time.
+minutes (2,308 s) against 1 h 49 min. ``runs/stage_times.csv`` gives every stage's time;
+its commit column names the commit at which ``make stage-times`` wrote it (e6a4272), not the ones that ran
+(0aa4a3e for the partitions, 3796f34 for the top's stages; e6a4272 changes no flow file).
 
 Partitions
 ----------
@@ -132,4 +134,53 @@ electrical      25 pins over the 320 ps slew limit at SS (worst 442.6 ps at ``re
                 FF; open
 =============== ==================================================================================================
 
-The flat timing and the scan shift of this pass follow below where they ran.
+Flat timing of top-16
+---------------------
+
+``make signoff`` then ran ``scripts/flat_timing.sh --source signoff``: the top with every partition expanded, on
+each level's final netlist and sign-off's extracted parasitics. Worst slack through the banks' pins, in ps
+(the pack's pins pass with 114 ps or more):
+
+======== ================= ================= ================= ===========================================
+Bank     L2 inputs         return outputs    crossbar inputs   other groups
+         setup / hold      setup / hold      setup / hold
+======== ================= ================= ================= ===========================================
+u_bank0  -5.5 / -9.2       -26.3 / +156.4    +165.5 / +42.9    setup above +120
+u_bank1  +25.5 / +2.1      +93.1 / +94.7     +261.2 / +45.2    setup above +127
+u_bank2  +22.0 / +4.0      +130.5 / +52.1    +233.0 / +63.4    setup above +140
+u_bank3  -6.9 / -9.4       +118.7 / +81.9    +125.5 / +76.4    setup above +132
+======== ================= ================= ================= ===========================================
+
+Setup is at SS and hold at FF, in ``func``. One pin misses setup in each of three groups: the L2 inputs of
+``u_bank0`` and ``u_bank3`` by 5.5 and 6.9 ps, and one return output of ``u_bank0`` by 26.3 ps, the path from the
+bank into a collector clock-gate enable that the top's sign-off also reads (-19.9 ps on the flow's extraction).
+Hold misses on four L2 inputs (``rsp_id`` and ``req_ready``) of ``u_bank0`` and ``u_bank3``, by 2.3 to 9.4 ps,
+which the top's own sign-off, reading the banks' views, passes: the difference between the view and the flat
+netlist is the few ps that the flow's hold margin of 5 ps was meant to cover. Against top-13 (ready output
+-263.4 ps, L2 inputs -148.8 ps at SS, return outputs -24.6 ps of hold) the misses are one to two orders smaller.
+Whole-session WNS:
+
+======= ======= ============ ============
+Mode    Corner  Setup (ps)   Hold (ps)
+======= ======= ============ ============
+func    SS      -26.5        +13.7
+func    FF      +260.0       -9.4
+shift   SS      +5,323.9     +13.7
+shift   FF      +5,585.6     -9.4
+======= ======= ============ ============
+
+The setup WNS of -26.5 ps is the top's own descriptor-sum path. Each session took 221 to 312 s. The script's own
+check, which compares path search through each pin group with the slack at the pins' loads, passed in all four
+sessions; it had failed on every earlier run at the banks' ready outputs (top-13), whose paths then ran into the
+issue stage's clock-gate enables. No cause was isolated beyond that change of design, so the check's premise
+is not shown to hold in general.
+
+Scan shift and physical targets
+-------------------------------
+
+``make signoff`` went on to ``tests/scan/run.sh`` on the final netlists of top-16, bank-16 and pack-16:
+**SCAN PASS**, 18 chains of 2,379 flip-flops each (chains 4 to 17 run 106 to 108 of the top's flip-flops ahead of
+a partition's 2,271 to 2,273), flushed with 0011 and a random pattern. ``make physical`` passed at every level:
+the top's own logic fills 32.9% of its free area (10,106 of 30,713 um2, range 20 to 60%), every channel between
+partitions is at most 5.40 um, SLVT is 0% everywhere, and the IR shares pass. The summary then failed, because
+the top's verdict was **SIGNOFF FAIL**.

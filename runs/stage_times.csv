@@ -1,37 +1,42 @@
 level,stage,seconds,threads,commit
-sau_bank,synth,32,1,7937944
-sau_bank,floorplan,13,7,7937944
-sau_bank,tap,0,7,7937944
-sau_pack,synth,71,1,7937944
-sau_bank,pdn,33,7,7937944
-sau_pack,floorplan,11,7,7937944
-sau_pack,tap,1,7,7937944
-sau_pack,pdn,21,7,7937944
-sau_bank,global_place,143,7,7937944
-sau_pack,global_place,120,7,7937944
-sau_pack,place,68,7,7937944
-sau_bank,place,76,7,7937944
-sau,synth,335,1,7937944
-sau_pack,cts,103,7,7937944
-sau_bank,cts,144,7,7937944
-sau_pack,grt,291,7,7937944
-sau_bank,grt,442,7,7937944
-sau_pack,route,5685,7,7937944
-sau_pack,eco,95,7,7937944
-sau_pack,final,87,7,7937944
-sau_pack,views,108,7,7937944
-sau_pack,gds,12,1,7937944
-sau_bank,route,6551,7,7937944
-sau_bank,eco,111,7,7937944
-sau_bank,final,98,7,7937944
-sau_bank,gds,14,1,7937944
-sau_bank,views,137,7,7937944
-sau,floorplan,14,14,7937944
-sau,tap,1,14,7937944
-sau,pdn,153,14,7937944
-sau,global_place,436,14,7937944
-sau,place,246,14,7937944
-sau_pack,signoff,1655,3,7937944
-sau,cts,886,14,7937944
-sau_bank,signoff,2113,3,7937944
-sau,grt,1072,14,7937944
+sau_bank,synth,12,1,e6a4272
+sau_bank,floorplan,5,7,e6a4272
+sau_bank,tap,0,7,e6a4272
+sau_pack,synth,27,1,e6a4272
+sau_bank,pdn,12,7,e6a4272
+sau_pack,floorplan,5,7,e6a4272
+sau_pack,tap,0,7,e6a4272
+sau_pack,pdn,8,7,e6a4272
+sau_bank,global_place,52,7,e6a4272
+sau_pack,global_place,44,7,e6a4272
+sau_pack,place,27,7,e6a4272
+sau_bank,place,30,7,e6a4272
+sau_pack,cts,40,7,e6a4272
+sau,synth,169,1,e6a4272
+sau_bank,cts,65,7,e6a4272
+sau_pack,grt,117,7,e6a4272
+sau_bank,grt,170,7,e6a4272
+sau_pack,route,2101,7,e6a4272
+sau_pack,eco,42,7,e6a4272
+sau_pack,final,41,7,e6a4272
+sau_pack,views,45,7,e6a4272
+sau_pack,gds,6,1,e6a4272
+sau_bank,route,2308,7,e6a4272
+sau_bank,eco,43,7,e6a4272
+sau_bank,final,42,7,e6a4272
+sau_bank,gds,5,1,e6a4272
+sau_bank,views,47,7,e6a4272
+sau,floorplan,7,14,e6a4272
+sau,tap,1,14,e6a4272
+sau,pdn,75,14,e6a4272
+sau,global_place,297,14,e6a4272
+sau,place,120,14,e6a4272
+sau_pack,signoff,738,3,e6a4272
+sau_bank,signoff,1004,3,e6a4272
+sau,cts,890,14,e6a4272
+sau,grt,302,14,e6a4272
+sau,route,4419,14,e6a4272
+sau,eco,4215,14,e6a4272
+sau,final,126,14,e6a4272
+sau,gds,22,1,e6a4272
+sau,signoff,2951,14,e6a4272

@@ -56,8 +56,8 @@ by 10%, so every figure that involves a register file is an estimate.
 | Top: routing | no overflow, no violations | no overflow at global routing (926,098 um); no violations after eight iterations (1 h 14 min at 14 threads) and after the ECO's route; DRC (184 of 920 windows) and LVS pass at sign-off | top-16 |
 | SLVT share | at most 35% at each level | 0% at every level | bank-14, pack-14 |
 | IR drop | at most 3% per rail (top 2%, partitions 1% each) | bank 0.85% VDD, 0.88% VSS; pack 0.25%, 0.27%; top 1.53% VDD, 1.43% VSS | bank-14, pack-14, top-16 `signoff` |
-| Scan chains | at most 3,000 flip-flops each | bank 2,271 to 2,273 a chain; the top's 18 chains shifted end to end on top-13's netlists (SCAN PASS), not yet on this design | bank-14, top-13 |
-| Flat port slack | non-negative at every port of all four banks | top-13 with bank-11 and pack-11: ready output -263.4 ps, L2 inputs -148.8 ps at SS, return outputs -24.6 ps hold at FF; the script's own check now passes for a stated cause; not yet run on this design, **open** | `runs/flat_timing.rst` |
+| Scan chains | at most 3,000 flip-flops each | 18 chains of 2,379 at the top, each shifted end to end on the final netlists (SCAN PASS) | top-16, bank-16, pack-16 |
+| Flat port slack | non-negative at every port of all four banks | setup at SS: L2 inputs -5.5 ps (u_bank0) and -6.9 ps (u_bank3), one return output of u_bank0 -26.3 ps; hold at FF: four L2 inputs of u_bank0 and u_bank3 -2.3 to -9.4 ps; every other group positive; the script's own check passes; **open** | top-16 (`runs/sixth_pass.rst`) |
 | Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles (workload columns chosen for even banks; worst columns 2.07) | `test=workload` |
 | Independent atomics | 4 per cycle | 4.000 | `test=workload` |
 | Same-address integer atomics | 1 per cycle | 1.000 | `test=workload` |
@@ -75,8 +75,9 @@ Open items, each with its figure and cause in `signoff/pending` and the run reco
   the nets it changed without parasitics, and legalizing its 86 new cells moved 1,168 others, so 2,464 nets were
   routed again (63 minutes). A second ECO round with estimated wires on the changed nets, and fewer moves, is the
   next step.
-- **Rebudget.** Version 2 of the bank's budgets comes from flat timing on the routed top, and the bank is then
-  rebuilt on it. `make handoff` fails until version 2 exists, as it must.
+- **Rebudget and flat timing.** Flat timing on top-16 misses by 5.5 to 26.3 ps of setup on three bank pins and
+  2.3 to 9.4 ps of hold on four L2 inputs (`runs/sixth_pass.rst`). Version 2 of the bank's budgets is to be
+  derived from this run, and the bank rebuilt on it; `make handoff` fails until version 2 exists, as it must.
 - **One `make signoff`.** Every stage of this pass ran under `make` from an empty build folder, but in three
   commands (the partitions, the top, then `make signoff`), and the top's ECO ran a second time when `make signoff`
   found its script's stamp, taken when `make sau` started, older than the script; that run was stopped. At this
