@@ -1,4 +1,7 @@
-# Bank partition, scan shift mode
+# Bank partition, scan shift mode, budget version 2
+#
+# Version 2 changes only the hold budget of the link's control inputs, as in functional mode (the floorplan
+# document, section "Port budgets, version 2"). Version 1 is kept as sau_bank_v1_shift.sdc.
 
 # Clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -22,7 +25,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Budgets from the mean clock arrival
+# Budgets, version 2, from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -32,3 +35,6 @@ set_input_delay {*}$outside -max 4500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# L2 link control inputs, version 2: hold paths are the same as in functional mode
+set_input_delay {*}$outside -min -30 [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id*}]

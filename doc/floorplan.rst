@@ -389,6 +389,88 @@ the 500 ps budget is larger than the path needs. Version 1 keeps it, and version
 timing. The path from that register to the queue's pop, the room check and the entry gates lies wholly inside
 the top and is timed there.
 
+Port budgets, version 2
+-----------------------
+
+Version 2 is version 1 rebudgeted once, from flat timing of run top-16: the top with its four banks and the pack
+expanded, on each level's final netlist and sign-off's extracted parasitics, both modes, setup at SS and hold at
+SS and FF (``runs/sixth_pass.rst``, section "Flat timing of top-16"; the paths below come from a probe of the same
+sessions, ``runs/seventh_pass.rst``). The flow and sign-off read version 2 as ``constraints/sau_bank_func.sdc``
+and ``constraints/sau_bank_shift.sdc``; version 1 stays beside it as ``constraints/sau_bank_v1_func.sdc`` and
+``constraints/sau_bank_v1_shift.sdc``, and the hand-off ships both. The pack's set is unchanged: its pins passed
+flat timing with 114 ps or more.
+
+**Two misses of top-13, from their paths.** Top-13's flat run read -148.8 ps of setup on ``u_bank3``'s L2 inputs
+and -24.6 ps of hold on ``u_bank2``'s return outputs. Its databases are no longer kept, so the reading rests on
+its recorded clock arrivals (``runs/clock_structure.rst``, "Top clock balance"): the top's own flip-flops sat at
+645 to 771 ps, behind about 20 delay buffers, and the banks' registers at 540 to 655 ps. Every top port budget
+counts from the top register nearest the top's mean arrival, so the L2 inputs arrived 640 ps after a clock edge
+that reached the top about 50 to 150 ps later than the bank registers that capture them: setup lost that much.
+The return outputs leave bank registers clocked early and are captured by the top's collector registers clocked
+late, so hold lost the same difference, less the short return route. Neither was a budget fault: the top's tree
+taps the partitions' ``clk`` pins since run top-16 (section "Clocking"), the banks' registers sit 3.5 to 23.0 ps
+after the top's mean, and the same groups read -6.9 ps of setup and +52.1 ps of hold.
+
+**What flat timing of top-16 leaves.** Each group below gives the worst slack through the pins of any of the
+four banks, setup at SS and hold at FF, in ``func``; ``shift`` reads the same hold and over 5,300 ps of setup.
+
+==================== ======= ========= ========= ================================================================
+Ports                Version Setup     Hold      Version 2 and reason
+                     1
+==================== ======= ========= ========= ================================================================
+``xb_*`` in,         440     +125.5    +42.9     440 / 0, unchanged: both sides have room
+``rst_n``
+``xb_ready`` out     500     +602.4    +87.3     500 / 0, unchanged
+``rt_*`` out         500     -26.3     +52.1     500 / 0, unchanged. The one miss (``u_bank0/rt_entry[2]``) is
+                                                 the top's share: the bank's register sends the bit 173 ps after
+                                                 its clock, and the top's path to a collector clock gate takes
+                                                 704 ps and the gate's 72 ps setup, from a gate clocked 218 ps
+                                                 before the bank's register. The top's ECO repairs it
+``l2_rsp_data`` in   680     +72.6     +2.6      680 / 0, unchanged: the top's hold margin covers it
+``l2_req_ready``,    680     -6.9      -9.4      **720 / -30**: see below
+``l2_rsp_valid``,
+``l2_rsp_id`` in
+``l2_*`` out         680     +177.2    +72.2     680 / 0, unchanged
+``scan_*``           700,    +127.8    +51.4     unchanged
+                     770
+==================== ======= ========= ========= ================================================================
+
+**The link's control inputs.** These pins reach, inside the bank, both the long path into ``response_live`` and
+the link's skid and port clock gates (setup) and the short path into ``response_id`` and ``skid_valid`` (hold),
+all of them registers behind the link's head gate. The bank alone passed them with +18.7 ps of setup and
++8.7 ps of hold on version 1, and flat timing missed both:
+
+- Setup, ``u_bank3/l2_rsp_id[2]`` at SS, -6.9 ps. The port budget counts from the top's reference register
+  (``u_collector...stored[23]``), whose clock arrives late at 468.0 ps; the capturing ``response_live`` is
+  clocked early at 426.6 ps (the bank's pin at 154.0 ps and 272.6 ps inside it, through the head gate). The two
+  clock paths part at the clock port, so this pair loses 41.4 ps that the bank's own run, counting from its own
+  mean register, does not see. The top's strip took 88.2 ps where version 1 allowed 40: its hold repair had put
+  an HB4 delay cell of 86.2 ps there, because the view's hold on the same pin was short. On
+  ``u_bank0/l2_rsp_id[1]`` the same two causes (33.9 ps of clock, and an HB2 cell of 47.0 ps in a strip of
+  74.8 ps) give -5.5 ps.
+- Hold, ``u_bank3/l2_rsp_id[1]`` at FF, -9.4 ps. The reference register's clock arrives early at 243.7 ps and
+  the capturing ``response_id[1]`` late at 303.8 ps, 60 ps later, and the top's shortest strip (port and one
+  buffer) takes 13.4 ps. The bank alone had this pin at +10.9 ps, and ``l2_req_ready`` (-9.2 ps flat) at
+  +16.9 ps.
+
+So version 2 asks the bank for the window that the top needs on these pins: 40 ps less for setup (720 ps: the 34 to
+41 ps by which the capturing registers are clocked before the top's reference register, with a strip of a port
+buffer and wire, about 28 ps, inside version 1's 40 ps), and 30 ps more for hold (-30 ps: flat timing read 20.3 and
+26.1 ps less than the bank's own hold slack on these pins, and a few ps are left to spare). The bank can give both,
+because the setup paths and the hold paths from these pins end at different registers (``response_live`` and the
+link's clock gates; ``response_id``, ``tail_id``, ``tail_live`` and ``skid_valid``). With the hold window in the
+bank, the top needs no delay cells on these strips, which returns their setup as well. In ``shift`` mode only the
+hold budget changes, since setup has 4,500 ps.
+
+Run bank-18 built the bank on version 2 (``runs/seventh_pass.rst``). The resizer's hold repair left one miss that
+version 2 made: ``l2_rsp_id[3]``'s port buffer drives both ``u_link.tail_id[3]`` (hold -43.0 ps at FF) and the
+long path into ``response_live``, and the resizer weighs a hold buffer against the driver's setup slack. The flow
+now puts delay cells at the load pins of such misses (the flow document, "Clock tree"). Bank-18's
+sign-off passed setup (+15.7 ps at SS) and hold (+0.5 ps at FF) in both modes.
+
+The top keeps its own margins on the same paths, in its ECO (``flow/sau/eco.tcl``): the link inputs are timed
+20 ps later and 8 ps earlier than the top's constraints say.
+
 Scan chains
 -----------
 

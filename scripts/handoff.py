@@ -17,7 +17,7 @@ MODES = ["func", "shift"]
 NOMINAL_VOLTAGE = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
 
 # Levels whose constraints come in budget versions, and the file name of each version's set
-BUDGET_VERSIONS = {"sau_bank": {"v1": "constraints/sau_bank_{mode}.sdc", "v2": "constraints/sau_bank_v2_{mode}.sdc"}}
+BUDGET_VERSIONS = {"sau_bank": {"v1": "constraints/sau_bank_v1_{mode}.sdc", "v2": "constraints/sau_bank_{mode}.sdc"}}
 
 COLUMNS = ["file", "level", "view", "corner", "mode", "version", "bytes", "sha256", "source", "run", "commit"]
 
