@@ -23,7 +23,7 @@ Target                Script                What it does
 ``grt.odb``           ``grt.tcl``           Global routing, repair on routed parasitics, antenna check
 ``route.odb``         ``route.tcl``         Detailed routing
 ``eco.odb``           ``eco.tcl``           Setup repair by threshold-voltage swaps on extracted parasitics,
-                                            where the level sets ``eco_setup_margin``
+                                            where the level sets ``eco_setup_margin``; the top's own ECO
 ``final.odb``         ``final.tcl``         Fill, DEF, netlist, extraction (``final.spef``) and reports
 ``final.gds``         KLayout               The DEF streamed with the kit's cell layouts and the
                                             partitions' own layouts merged in
@@ -46,6 +46,12 @@ clock as well while the builder makes the top's own tree, and each is then tappe
 BUFx12 beside the pin, from the net that brings the partition's registers nearest the top's own in mean (see the
 floorplan document, Clocking).
 
+At the top and in the bank, every clock net whose pins spread over more than 50 um and that drives flip-flops is
+then split: its flip-flops go in groups of at most 25 um behind a BUFx8 each (``split_long_leaves``). The builder
+leaves such nets where a gated branch's flip-flops lie in clumps, and now and then hangs a lone flip-flop on a
+trunk net: in run bank-18, ``u_table.g_store[0].data[16]`` sat alone among eleven leaf buffers on a net 49 by
+60 um, and its clock pin read 74.5 ps of slew at TT against sign-off's 60 ps.
+
 The SDC is read again once the tree exists, with ``clock_tree_built`` set, so that the port budgets count from
 the registers' mean clock arrival. Setup is repaired at SS and hold at FF, with a hold margin of 5 ps, because
 hold inside a partition reads a few ps worse in flat timing than alone. Hold buffers may take up to 40% of the
@@ -54,6 +60,20 @@ cells HB1xp67 to HB4xp67, which the list of cells kept out of synthesis bars wit
 freed for hold repair only, so that setup and slew repair never pick them. One delay cell does the work of
 several buffers: the bank's hold took 680 cells instead of 5,900 buffers, and the top's 4,724 instead of more
 than 20,000. ``scan_en`` is left free in the flow, so that the shift paths get their hold repair as well.
+
+The resizer weighs a hold buffer against the setup slack of the driving pin, so it leaves a hold miss whose
+driver also feeds a setup-critical path (RSZ-0064). On budget version 2, ``l2_rsp_id[3]``'s port buffer in the
+bank drives both ``u_link.tail_id[3]`` (hold -43.0 ps at FF) and the long path into ``response_live`` (setup
+-0.3 ps at SS), and the repair left the first. So every hold repair (``repair_hold`` in ``corners.tcl``) then
+puts a delay cell (HB2xp67, else HB1xp67) ahead of the load pin of each miss that is left, up to four rounds,
+and keeps a cell only if hold at the pin improves and setup at SS, at the pin and over the design, stays at or
+above a floor (0 ps in the stages, the ECO's margin in the top's ECO) or its value before.
+
+Every stage after the tree reads the SDC once more after its wire parasitics are estimated or read
+(``reread_flow_constraints``). The SDC counts the port budgets from the register nearest the mean clock arrival,
+which it measures when it is read, and sign-off reads it after the parasitics. On top-16's routed database, read
+before its extracted parasitics, the SDC took another reference register, and the link inputs' hold read
+9.8 ps better and their setup 21.0 ps worse than after.
 
 Global routing
 --------------
@@ -86,15 +106,28 @@ and hold gets no worse. Scan flip-flops may be swapped, although synthesis and r
 the swap only changes the flavor of a flip-flop already placed. These swaps join the list that ``eco_apply.tcl``
 applies.
 
-The top's ECO adds cells as well (``flow/sau/eco.tcl``), because after global routing it still missed setup on
-one internal path, hold on two L2 inputs into ``u_bank0`` that the hold repair had left (RSZ-0064), and the slew
-limit on 130 pins where timing repair had taken out or moved buffers after the slew repair. On the extracted
-parasitics it repairs slew and capacitance, setup at SS with a margin of 10 ps and hold at FF with the flow's
-5 ps, and then puts a delay cell (HB2xp67) ahead of the load pin of each hold miss that repair left, up to four on
-one path, keeping each only if setup holds its margin. It legalizes the new and resized cells, takes the wires
-off every net whose pins changed or whose cells moved or changed master, routes those nets again, globally in
-incremental mode and then in detail around the rest, and writes ``eco.odb`` itself; ``eco_changes.txt`` lists
-every added, resized or moved cell. It ends the session, so the swap-only steps of the stage do not run there.
+The top's ECO adds cells as well, and runs in two rounds, each routed in detail: the stage's script reads
+``flow/sau/eco.tcl`` for the first round, whose database ``make`` keeps as ``eco_first.odb``, and
+``flow/sau/eco_second.tcl`` runs the second on it (both with ``flow/sau/eco_procs.tcl``). A round extracts its
+input in a session of its own (``flow/sau/eco_extract.tcl``), reads the SDC again over the extraction, and judges
+the database at sign-off's bars: setup and hold at zero, slew at 320 ps. Where nothing fails it passes the
+database through. Otherwise it keeps to moves that keep a net's extracted parasitics where it can: it gives each
+net over 288 ps of slew the smallest larger driver of the same function that mends it, buffers only the nets that
+no driver mends (aiming 30% below the limit, since its wire model reads low), repairs setup at SS with a margin
+of 10 ps by threshold-voltage swaps and larger cells alone (``-sequence vt_swap,sizeup``), and repairs hold at FF
+as every stage does, with the ECO's setup margin as the floor for its delay cells. The link inputs are timed
+20 ps later and 8 ps earlier than the top's constraints, for the difference that flat timing reads at the
+banks' L2 pins (the floorplan document, "Port budgets, version 2"). Legalization holds every cell that kept its
+outline in place and moves only new and resized cells; a cell that only changed threshold voltage keeps its
+wires. Only the nets whose pins changed, or whose cells moved or changed outline, lose their wires and are
+routed again, globally in incremental mode and then in detail around the rest. The detailed route takes about
+as long as a whole one (about 70 minutes at 14 threads), however few the nets. ``eco_changes.txt`` and
+``eco_second_changes.txt`` list every added, resized or moved cell.
+
+Two rounds because the first cannot time its own new nets: in run top-17 the first round alone left one
+endpoint at -18.5 ps and one pin at 347 ps of slew, on a net that its slew buffering had made. The second round
+on top-17 (run top-18) found 15 pins over the slew limit and 10 setup endpoints under the margin, resized 25
+cells, added 3 hold buffers and routed 43 nets again.
 
 Partition views
 ---------------

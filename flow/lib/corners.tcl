@@ -19,12 +19,106 @@ if {![info exists legalize_options]} {
 # Repair hold with the kit's delay cells (HB1xp67 to HB4xp67) allowed. The list of cells kept out of synthesis
 # bars them with the other weak *xp* cells, but each gives a hold path more delay for its area than a plain
 # buffer, so fewer cells are added. They are barred again after the repair, so that setup and slew repair never
-# pick them.
-proc repair_hold {} {
+# pick them. Misses that the repair leaves then get delay cells at their load pins (below), while setup stays at
+# or above setup_floor ps at SS.
+proc repair_hold {{setup_floor 0}} {
   global hold_margin buffer_percent dont_use_cells
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  repair_hold_at_loads $setup_floor
   set_dont_use $dont_use_cells
+}
+
+# Delay cells, the longer first, for hold misses at load pins, and the most of them on one pin
+set hold_load_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set hold_load_rounds 4
+
+# Put a delay cell ahead of the load pin of each hold miss that repair_timing left (RSZ-0064), one at a time.
+# The resizer weighs a hold buffer against the setup slack of the driving pin, so it leaves a miss whose driver
+# also feeds a setup-critical path: in run bank-17 on budget version 2, l2_rsp_id[3]'s port buffer drives both
+# u_link.tail_id[3] (hold -43.0 ps at FF) and the long path into response_live (setup -0.3 ps at SS). A cell at
+# the load pin delays that endpoint alone. It stands only if hold at the pin improves, the pin's setup slack at
+# SS stays at or above the floor (or its slack before, if lower), and so does the design's worst setup slack.
+proc repair_hold_at_loads {setup_floor} {
+  global hold_margin hold_load_cells hold_load_rounds
+  set block [ord::get_db_block]
+  set added 0
+  set tried {}
+  for {set round 0} {$round < $hold_load_rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1         -slack_max [expr {$hold_margin - 0.05}]] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    set round_added 0
+    foreach end $ends {
+      if {[lsearch -exact $tried $end] >= 0} {
+        continue
+      }
+      set pin [get_pins $end]
+      set hold_before [get_property $pin slack_min]
+      if {![string is double -strict $hold_before] || $hold_before >= $hold_margin} {
+        continue
+      }
+      set setup_before [get_property $pin slack_max]
+      set worst_before [sta::worst_slack -max]
+      set placed 0
+      foreach cell_name $hold_load_cells {
+        set index 0
+        while {[$block findInst hold_load_$index] ne "NULL"} {
+          incr index
+        }
+        set name hold_load_$index
+        insert_buffer -buffer_cell $cell_name -load_pins $pin -buffer_name $name -net_name ${name}_net
+        # The new cell drives the load pin now (insert_buffer may add a number to the names it is given)
+        set cell ""
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set cell [$iterm getInst]
+          }
+        }
+        if {$cell eq "" || [[$cell getMaster] getName] ne $cell_name} {
+          error "hold: no $cell_name drives $end after insert_buffer"
+        }
+        set hold_after [get_property $pin slack_min]
+        set setup_after [get_property $pin slack_max]
+        if {$hold_after <= $hold_before || $setup_after < min($setup_floor, $setup_before)
+            || [sta::worst_slack -max] < min($setup_floor, $worst_before)} {
+          remove_hold_cell $cell
+          continue
+        }
+        puts [format "Hold: %s (%s) at %s, hold %.1f to %.1f ps, setup there %.1f to %.1f ps" [$cell getName] \
+          $cell_name $end $hold_before $hold_after $setup_before $setup_after]
+        set placed 1
+        break
+      }
+      if {!$placed} {
+        puts [format "Hold: no delay cell fits at %s (hold %.1f ps, setup there %.1f ps)" $end $hold_before \
+          $setup_before]
+        lappend tried $end
+        continue
+      }
+      incr added
+      incr round_added
+    }
+    if {!$round_added} {
+      break
+    }
+  }
+  puts "Hold: $added delay cells at load pins; worst hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
+# Take a delay cell out again, and join its load back to its input net
+proc remove_hold_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Read the slow and the fast views, so that repair meets setup at SS and hold at FF

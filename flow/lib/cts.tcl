@@ -99,9 +99,11 @@ proc clock_leaf_nets {net} {
   return $leaves
 }
 
-# Split each clock net whose flip-flops spread over more than span um into groups of at most half that span,
-# each behind a buffer of its own at its centre. The builder leaves such nets where a gated branch's flip-flops lie
-# in separate clumps, and their clock pins then break the clock slew limit at TT.
+# Split each clock net whose pins spread over more than span um into groups of its flip-flops of at most half that
+# span, each behind a buffer of its own at its centre. The builder leaves such nets where a gated branch's
+# flip-flops lie in separate clumps, and their clock pins then break the clock slew limit at TT. It also hangs a
+# lone flip-flop on a trunk net now and then: in run bank-18, u_table.g_store[0].data[16] sat alone among eleven
+# leaf buffers on a net 49 by 60 um, and its clock pin read 74.5 ps at TT against the limit of 60.
 proc split_long_leaves {span master} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -115,7 +117,7 @@ proc split_long_leaves {span master} {
         lappend sinks $iterm
       }
     }
-    if {[llength $sinks] > 1 && [pins_span [$net getITerms]] > $limit} {
+    if {[llength $sinks] && [pins_span [$net getITerms]] > $limit} {
       lappend nets $net $sinks
     }
   }
@@ -202,6 +204,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_flow_constraints
 
 # Repair setup at SS, then hold at FF with a margin for flat timing, and legalize
 repair_design

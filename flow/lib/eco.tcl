@@ -30,6 +30,7 @@ if {![file exists $build/eco_before.spef] || [file size $build/eco_before.spef] 
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
 }
+reread_flow_constraints
 sta::redirect_file_begin $reports/eco_before.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1
 report_tns -digits 1

@@ -48,5 +48,6 @@ if {![file exists $build/final.spef] || [file size $build/final.spef] == 0} {
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
+reread_flow_constraints
 report_stage final
 check_antennas -report_file $build/reports/final_antennas.rpt

@@ -22,6 +22,7 @@ if {![info exists global_route_repair] || $global_route_repair} {
   # Repair slews and long wires on routed parasitics, and reroute what moved
   # A margin of 10% on slew and capacitance: the partitions' first routes put up to 26 pins 5% over the slew limit
   estimate_parasitics -global_routing
+  reread_flow_constraints
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement {*}$legalize_options
@@ -29,6 +30,7 @@ if {![info exists global_route_repair] || $global_route_repair} {
 
   # Repair setup and hold on routed parasitics, and reroute what moved
   estimate_parasitics -global_routing
+  reread_flow_constraints
   if {[llength $setup_repair_options]} {
     repair_timing -setup {*}$setup_repair_options
   }
@@ -46,4 +48,5 @@ global_connect
 write_db $build/grt.odb
 
 estimate_parasitics -global_routing
+reread_flow_constraints
 report_stage grt

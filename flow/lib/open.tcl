@@ -75,6 +75,15 @@ proc read_flow_constraints {} {
   set_false_path -from [get_ports scan_en]
 }
 
+# Read the constraints again once the clock tree has wire parasitics. Each port budget counts from the register
+# nearest the mean clock arrival, which the SDC measures when it is read, and sign-off reads it after the
+# parasitics. Read before them on run top-16's routed database, the link inputs' hold read 9.8 ps better and
+# their setup 21.0 ps worse than after.
+proc reread_flow_constraints {} {
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Views of a hardened partition, written by its own place stage
 proc block_view {block kind} {
   return $::env(FLOW_BUILD_ROOT)/$block/views/$block.$kind

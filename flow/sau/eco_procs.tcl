@@ -1,15 +1,19 @@
-# Procedures of the top's ECO rounds, read by flow/sau/eco_second.tcl
+# Settings and procedures of the top's ECO rounds, read by flow/sau/eco.tcl and flow/sau/eco_second.tcl
 
-# Settings of both rounds, in ps: setup margin at SS, slew target (the cells' limit of 320 ps less 10%), and the
-# link inputs' extra arrival (flow/sau/eco.tcl gives the reasons)
+# Setup margin at SS and slew target (the cells' limit of 320 ps less 10%), in ps, for the repair on extracted
+# parasitics; hold at FF keeps the flow's margin
 set eco_setup_margin 10
 set eco_slew_target 288
+
+# The partitions' L2 inputs pass through the top from its link ports. Flat timing of run top-16 read setup at
+# those bank pins 29 to 45 ps worse at SS, and hold up to 10.5 ps worse at FF, than the top's own timing on the
+# partitions' views (runs/seventh_pass.rst). The ECO asks the top's share of those paths for more than its
+# constraints do, by a later and an earlier arrival at its link inputs. The hold extra, with the hold margin,
+# covers the whole difference (8 + 5 ps against 10.5). The setup extra covers part of it: with 40 ps, the delay
+# cells that hold needs at u_bank0/l2_req_ready and u_bank3/l2_rsp_id[1] were refused for setup, and their hold
+# was left near zero; the rest belongs to the bank's budgets for those inputs (budget version 2).
 set eco_link_setup_extra 20
 set eco_link_hold_extra 8
-
-# Delay cells, the longer first, and the most rounds of them for hold misses that repair leaves
-set eco_hold_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-set eco_hold_rounds 4
 
 # Extract a database's parasitics in a session of its own, because extraction drops the router's patches from the
 # database it works on
@@ -17,7 +21,7 @@ proc eco_extract {odb spef} {
   global build
   file delete -force $build/$spef
   exec env FLOW_ECO_EXTRACT=$odb FLOW_ECO_SPEF=$spef openroad -exit -no_init -threads $::env(FLOW_THREADS) \
-    -log $build/[file rootname $spef]_parasitics.log flow/sau/eco_second.tcl
+    -log $build/[file rootname $spef]_parasitics.log flow/sau/eco_extract.tcl
   if {![file exists $build/$spef] || [file size $build/$spef] == 0} {
     error "extraction of $odb wrote no parasitics"
   }
@@ -40,8 +44,7 @@ proc link_budget {side} {
 }
 proc eco_constraints {} {
   global eco_link_setup_extra eco_link_hold_extra
-  read_flow_constraints
-  set_propagated_clock [all_clocks]
+  reread_flow_constraints
   set link_inputs [get_ports l2_* -filter "direction == input"]
   if {![llength $link_inputs]} {
     error "ECO: no link inputs"
@@ -207,85 +210,6 @@ proc eco_resize_for_slew {} {
   return $slew_pins
 }
 
-# Take a delay cell out again, and join its load back to its input net
-proc remove_hold_cell {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# Put delay cells ahead of the load pin of each hold miss at FF that repair left, one at a time, while setup at SS
-# keeps its margin (or its slack before the cell, if lower) and hold improves
-proc eco_hold_cells_at_loads {prefix} {
-  global hold_margin eco_setup_margin eco_hold_cells eco_hold_rounds
-  set block [ord::get_db_block]
-  set added 0
-  set tried {}
-  for {set round 0} {$round < $eco_hold_rounds} {incr round} {
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$hold_margin - 0.05}]] {
-      lappend ends [get_full_name [get_property $path endpoint]]
-    }
-    set round_added 0
-    foreach end $ends {
-      if {[lsearch -exact $tried $end] >= 0} {
-        continue
-      }
-      set pin [get_pins $end]
-      set hold_before [get_property $pin slack_min]
-      if {![string is double -strict $hold_before] || $hold_before >= $hold_margin} {
-        continue
-      }
-      set setup_before [sta::worst_slack -max]
-      set placed 0
-      foreach cell_name $eco_hold_cells {
-        set name ${prefix}_$added
-        insert_buffer -buffer_cell $cell_name -load_pins $pin -buffer_name $name -net_name ${name}_net
-        # The new cell drives the load pin now (insert_buffer may add a number to the names it is given)
-        set cell ""
-        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set cell [$iterm getInst]
-          }
-        }
-        if {$cell eq "" || [[$cell getMaster] getName] ne $cell_name} {
-          error "ECO: no $cell_name drives $end after insert_buffer"
-        }
-        set setup_after [sta::worst_slack -max]
-        set hold_after [get_property $pin slack_min]
-        if {$setup_after < min($eco_setup_margin, $setup_before) || $hold_after <= $hold_before} {
-          puts [format "ECO: no %s at %s (hold %.1f to %.1f ps, setup %.1f to %.1f ps)" $cell_name $end \
-            $hold_before $hold_after $setup_before $setup_after]
-          remove_hold_cell $cell
-          continue
-        }
-        puts [format "ECO: %s (%s) at %s, hold %.1f to %.1f ps" [$cell getName] $cell_name $end $hold_before \
-          $hold_after]
-        set placed 1
-        break
-      }
-      if {!$placed} {
-        lappend tried $end
-        continue
-      }
-      incr added
-      incr round_added
-    }
-    if {!$round_added} {
-      break
-    }
-  }
-  puts "ECO: $added delay cells added at hold misses"
-}
-
 # A cell that only changed threshold voltage keeps its outline, place and pin shapes, and so its wires
 proc keeps_wires {inst} {
   global before_inst
@@ -362,4 +286,49 @@ proc eco_strip_changed_wires {file} {
   puts "ECO: $swapped cells swapped threshold voltage in place, [array size moved] cells new, resized or moved"
   puts "ECO: $changed_nets nets to route again"
   return $changed_nets
+}
+
+# One round of the ECO on a routed database that this session has opened: extract it, judge it at sign-off's bars
+# with the ECO's constraints, and where anything fails, repair, legalize and route the changed nets again. Writes
+# eco.odb, a copy of the input where nothing fails.
+proc eco_round {input spef changes} {
+  global build eco_setup_margin eco_slew_target setup_repair_options
+  set reports $build/reports
+  file mkdir $reports
+  set name [file rootname $spef]
+  eco_extract $input $spef
+  eco_constraints
+  eco_report $reports/$name.rpt
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew_pins [slew_violators 320]
+  puts [format "ECO: %s reads setup %.1f ps, hold %.1f ps, %d pins over 320 ps of slew" $input $setup $hold \
+    [llength $slew_pins]]
+  if {$setup >= 0 && $hold >= 0 && ![llength $slew_pins]} {
+    puts "ECO: nothing to repair; $input passes through"
+    file copy -force $build/$input $build/eco.odb
+    return
+  }
+
+  # The global router must be in incremental mode while repair changes cells
+  eco_note_state
+  global_route -start_incremental
+  if {[llength [eco_resize_for_slew]]} {
+    # The new nets have no parasitics in this session (EST-0027; estimating from placement under the extraction
+    # stops repair with EST-0104), and the buffering's own wire model reads low: in run top-17 a buffer it put on
+    # a 35 fF wire (wire23415, BUFx2) gave 347 ps of slew at its load on extraction against the 288 ps it aimed
+    # at. So it aims 30% below the limit.
+    repair_design -slew_margin 30 -cap_margin 10
+    puts "ECO: [llength [slew_violators $eco_slew_target]] pins over the slew target after buffering"
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap,sizeup {*}$setup_repair_options
+  repair_hold $eco_setup_margin
+  eco_report $reports/${name}_repaired.rpt
+
+  eco_legalize
+  eco_strip_changed_wires $changes
+  global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+  detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1
+  check_antennas -report_file $reports/${name}_antennas.rpt
+  write_db $build/eco.odb
 }

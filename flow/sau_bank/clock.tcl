@@ -13,3 +13,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 
 # Clock each register file from a buffer beside the nearest leaf of the flip-flops' tree
 attach_macro_clocks $register_file_clocks
+
+# Split the clock nets whose flip-flops spread over more than 50 um, or sit alone on a trunk net
+split_long_leaves 50 BUFx8_ASAP7_75t_L
