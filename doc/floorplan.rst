@@ -466,7 +466,10 @@ Run bank-18 built the bank on version 2 (``runs/seventh_pass.rst``). The resizer
 version 2 made: ``l2_rsp_id[3]``'s port buffer drives both ``u_link.tail_id[3]`` (hold -43.0 ps at FF) and the
 long path into ``response_live``, and the resizer weighs a hold buffer against the driver's setup slack. The flow
 now puts delay cells at the load pins of such misses (the flow document, "Clock tree"). Bank-18's
-sign-off passed setup (+15.7 ps at SS) and hold (+0.5 ps at FF) in both modes.
+sign-off passed setup (+15.7 ps at SS) and hold (+0.5 ps at FF) in both modes, and failed one flip-flop
+clock pin's slew at TT, which the bank's clock-net split now mends: run bank-19 on version 2 gave **SIGNOFF PASS
+sau_bank** (setup +16.7 ps, hold +1.9 ps). No top has been built on a version-2 bank yet, so flat timing on
+version 2 is still to come.
 
 The top keeps its own margins on the same paths, in its ECO (``flow/sau/eco.tcl``): the link inputs are timed
 20 ps later and 8 ps earlier than the top's constraints say.

@@ -85,3 +85,8 @@ top-16,sau,cts,,,,0.1,0.0,,-9.6,,,sixth_pass.rst,14
 top-16,sau,grt,,,,-8.8,-26.8,-8.8,-13.2,0,,sixth_pass.rst,14
 top-16,sau,route,,,,,,,,,0,sixth_pass.rst,14
 top-16,sau,final,,,,-26.5,-263.0,-8.8,4.5,,0,sixth_pass.rst,14
+bank-17,sau_bank,grt,,,,-0.3,-0.3,-0.3,-43.0,,,seventh_pass.rst,7
+bank-18,sau_bank,final,,,,15.7,0.0,-0.2,0.5,,0,seventh_pass.rst,7
+bank-19,sau_bank,final,,,,16.7,0.0,,1.8,,0,seventh_pass.rst,7
+top-17,sau,final,,,,-18.5,-18.5,-8.8,,,0,seventh_pass.rst,14
+top-18,sau,final,,,,8.1,0.0,-8.8,4.9,,0,seventh_pass.rst,14

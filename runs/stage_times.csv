@@ -40,3 +40,11 @@ sau,eco,4215,14,e6a4272
 sau,final,126,14,e6a4272
 sau,gds,22,1,e6a4272
 sau,signoff,2951,14,e6a4272
+sau,eco,4465,14,02c2d47
+sau,final,123,14,02c2d47
+sau,gds,23,1,02c2d47
+sau,signoff,4066,10,02c2d47
+sau,eco_second,4744,14,22895c7
+sau,final,140,14,22895c7
+sau,gds,23,1,22895c7
+sau,signoff,3677,8,22895c7

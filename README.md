@@ -6,84 +6,99 @@ writes to four cached bank partitions, executes R32 integer and float atomics in
 values in request order. Each bank fills and evicts over its own 256-bit L2 link on the east edge. The design is
 SystemVerilog, built in ASAP7 for 850 MHz with an own Tcl flow on OpenROAD and Yosys.
 
-![Top level after routing, run top-16](runs/sau_final.png)
+![Top level after routing, run top-18](runs/sau_final.png)
 
-The picture is the routed top of run top-16, the current design: `u_pack` in the north band beside the keep-out,
+The picture is the routed top of run top-18, the current design: `u_pack` in the north band beside the keep-out,
 the four banks in the east column with plain 2.74 um channels between them, and the top's own logic in the
-81 um spine. The routed bank and pack (runs bank-16 and pack-16, the same layouts as bank-14 and pack-14) are in
-`runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
+81 um spine. The routed bank and pack (runs bank-16 and pack-16) are in `runs/sau_bank_final.png` and
+`runs/sau_pack_final.png`.
 
 ## Status
 
-The design is **not signed off**. Both partitions are: `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on
-run bank-16 and **SIGNOFF PASS sau_pack** (26 checks) on run pack-16. Every level of this pass was built by
-`make` from synthesis on an empty build folder, the partitions at seven threads each on the flow and RTL of
-commit 0aa4a3e (which repeated runs bank-14 and pack-14 exactly) and the top at 14 threads on commit 3796f34
-(`runs/sixth_pass.rst`). The top, run top-16, is the first top of the current design routed to the router's own
-end (no violations after eight iterations) and through the ECO, GDS and a whole `signoff` run. That run gave **SIGNOFF FAIL sau**: it misses setup by 26.5 ps at
-SS on 28 endpoints inside the top and the slew limit on 25 pins, both open on their pending rows, and its other
-failures were pending rows that no longer named a miss (size, macros, routing, IR drop, DRC, LVS, clocks), which
-are now removed. Hold passes at every corner in both modes.
+**Every level passes `signoff` on its own, but the design is not signed off as a whole**: flat timing across the
+levels still misses on one L2 input of each bank, and the bank's second budget version, which is meant to close
+it, has not yet been built into a whole design. `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on run
+bank-16, **SIGNOFF PASS sau_pack** (26 checks) on run pack-16 and **SIGNOFF PASS sau** (29 checks) on run top-18.
 
-This pass changed the top's clock tree. The tree builder had balanced the partitions' `clk` pins by their views'
-longest tree paths and put the top's own flip-flops about 110 ps after the banks' registers, behind chains of
-delay buffers. The top now builds its own tree with the partitions off the clock and taps each partition's `clk`
-pin from it where the partition's registers meet the top's own: the top's flip-flops sit at 478 ps mean instead
-of about 710, the partitions' registers 3.5 to 23.0 ps after them, and setup after global routing went from
--74.0 ps (TNS -839 ps) to -8.8 ps (TNS -26.8 ps). The top's ECO now adds cells (slew and hold buffers, delay
-cells at hold misses that repair leaves) and routes the changed nets again. The RTL, frozen at commit 21f78d1,
-changed once since, for the registered bank grant of the fourth pass (`runs/fourth_pass.rst`). Earlier passes are
-in `runs/fifth_pass.rst`, `runs/third_pass.rst`, `runs/second_pass.rst` and `runs/first_full_pass.rst`, with
-`runs/outlines.rst`, `runs/clock_structure.rst`, `runs/power_grid.rst` and `runs/flat_timing.rst` for the studies
-behind them. Each figure names its run in `runs/runs.csv`, and stage times are in `runs/stage_times.csv`. Timing
-figures are at SS for setup and FF for hold, with 5% derates and the register files' typical-only view derated
-by 10%, so every figure that involves a register file is an estimate.
+The figures below come from these builds, which were made by `make` on this machine from a build folder kept
+from the sixth pass:
+
+- bank-16 and pack-16 were built from synthesis on the flow and RTL of commit 0aa4a3e, on budget version 1 of
+  the bank's constraints (`runs/sixth_pass.rst`);
+- top-16 was built on commit 3796f34 to detailed routing; top-17 is its routed database through the first round
+  of the top's new ECO (commit 02c2d47), and top-18 is top-17 through the ECO's second round, the final stage and
+  the GDS (commit 22895c7) (`runs/seventh_pass.rst`).
+
+Top-18's sign-off meets setup (+9.1 ps at SS), hold (+4.6 ps at FF) and the slew limit in both modes,
+where top-16 missed setup by 26.5 ps on 28 endpoints and slew on 25 pins. The top's ECO now keeps to moves that
+keep a net's extracted parasitics where it can (larger drivers, threshold-voltage swaps, delay cells at load
+pins) and runs in two rounds, the second on the first round's routed extraction.
+
+Flat timing of top-18 with bank-16 and pack-16 expanded misses setup at SS by 1.3 to 7.5 ps on one L2 control
+input of each bank and hold at FF by 1.3 ps on one of `u_bank3`'s; every other port group of the banks and the
+pack passes. Its cause is the bank's timing window on the link's control inputs (`l2_req_ready`, `l2_rsp_valid`,
+`l2_rsp_id`), which the view at the top reads about 10 ps wider for hold and 30 to 45 ps wider for setup than
+flat timing does. Version 2 of the bank's budgets gives those inputs 40 ps less for setup and 30 ps more for hold
+(the floorplan document, "Port budgets, version 2"); the flow now reads `constraints/sau_bank_func.sdc` and
+`constraints/sau_bank_shift.sdc` as version 2 and keeps version 1 beside them. A bank built on version 2 in a
+checkout of its own with the committed flow (run bank-19) gave **SIGNOFF PASS sau_bank** (27 checks; setup
++16.7 ps, hold +1.9 ps); run bank-18 before it, without the bank's clock-net split, had failed one flip-flop
+clock pin at 74.5 ps of slew at TT. A top has not been built on a version-2 bank.
+
+The committed flow therefore differs from the one that made top-18 and its partitions: budget version 2, delay
+cells at load pins for hold misses that the resizer leaves, the constraints read again after parasitics in every
+stage after the clock tree, the bank's clock-net split, and the top's ECO rounds sharing one procedure. Bank-19
+ran all of it but the last; the shared procedure ran on top-18's ECO database as far as its judgement, which
+passed the database through. A full `make signoff` from an empty build folder rebuilds every level on it; it has
+not run yet.
+
+The RTL, frozen at commit 21f78d1, changed once since, for the registered bank grant of the fourth pass
+(`runs/fourth_pass.rst`). Earlier passes are in `runs/sixth_pass.rst`, `runs/fifth_pass.rst`,
+`runs/third_pass.rst`, `runs/second_pass.rst` and `runs/first_full_pass.rst`, with `runs/outlines.rst`,
+`runs/clock_structure.rst`, `runs/power_grid.rst` and `runs/flat_timing.rst` for the studies behind them. Each
+figure names its run in `runs/runs.csv`, and stage times are in `runs/stage_times.csv`. Timing figures are at SS
+for setup and FF for hold, with 5% derates and the register files' typical-only view derated by 10%, so every
+figure that involves a register file is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | constraints at 1,176 ps in `func`, 10 ns in `shift` | `constraints/` |
-| Bank: cells (synthesis) | 19,000 estimate, 57,000 cap | 22,494 cells, 6,817 flip-flops, 5 macros | bank-14 |
-| Pack: cells (synthesis), `LANES` | 22,000 estimate at 4 lanes, 66,000 cap | 27,758 cells at `LANES` = 4 | pack-14 |
-| Top's own logic: cells | 94,000 cap (twice the corrected estimate) | 46,824 cells with buffers at synthesis; `signoff`'s size check passes | top-16 |
-| Bank: utilization | 53% | 52.9% routed (4,558 of 8,614 um2; 47.1% placed) | bank-14 (`scripts/report_physical.tcl`) |
-| Pack: utilization | 58% | 57.6% routed (3,423 of 5,938 um2; 53.6% placed) | pack-14 |
+| Bank: cells (synthesis) | 19,000 estimate, 57,000 cap | 22,494 cells, 6,817 flip-flops, 5 macros | bank-16 |
+| Pack: cells (synthesis), `LANES` | 22,000 estimate at 4 lanes, 66,000 cap | 27,758 cells at `LANES` = 4 | pack-16 |
+| Top's own logic: cells | 94,000 cap (twice the corrected estimate) | 46,818 cells with buffers at synthesis; `signoff`'s size check passes | top-18 |
+| Bank: utilization | 53% | 52.9% routed (4,558 of 8,614 um2; 47.1% placed) | bank-16 (`scripts/report_physical.tcl`) |
+| Pack: utilization | 58% | 57.6% routed (3,423 of 5,938 um2; 53.6% placed) | pack-16 |
 | Die and outlines | about twice as tall as wide; die area goal at most 105,000 um2 | die 220.536 x 393.39 um (86,757 um2, 1.78), bank 134.028 x 84.24 um, pack 157.032 x 40.5 um | `doc/floorplan.rst` |
-| Channels between partitions | at most 12 um, plain | 2.74 um between banks, 5.4 um bank to pack, no rows in them | top-14 floorplan (`scripts/check_floorplan.tcl`) |
-| Bank: timing at sign-off | met in every mode and corner | setup +16.2 ps at SS, hold +0.3 ps at FF, both modes; slew and capacitance clean | bank-14 `signoff` |
-| Pack: timing at sign-off | met in every mode and corner | setup +15.9 ps at SS, hold +4.5 ps at FF, both modes | pack-14 `signoff` |
-| Top: timing | as above | setup -26.5 ps at SS on 28 of 30,015 endpoints (TNS 263 ps, inside the top: `request_mask` into the descriptor line sum); hold met at every corner in both modes; 25 pins over the slew limit, **open** | top-16 `signoff` |
-| Bank, pack: routing | no violations | none, after seven (bank) and eight (pack) iterations in 1 h 51 min and 1 h 38 min at seven threads; DRC and LVS pass at sign-off | bank-14, pack-14 |
-| Top: routing | no overflow, no violations | no overflow at global routing (926,098 um); no violations after eight iterations (1 h 14 min at 14 threads) and after the ECO's route; DRC (184 of 920 windows) and LVS pass at sign-off | top-16 |
-| SLVT share | at most 35% at each level | 0% at every level | bank-14, pack-14 |
-| IR drop | at most 3% per rail (top 2%, partitions 1% each) | bank 0.85% VDD, 0.88% VSS; pack 0.25%, 0.27%; top 1.53% VDD, 1.43% VSS | bank-14, pack-14, top-16 `signoff` |
-| Scan chains | at most 3,000 flip-flops each | 18 chains of 2,379 at the top, each shifted end to end on the final netlists (SCAN PASS) | top-16, bank-16, pack-16 |
-| Flat port slack | non-negative at every port of all four banks | setup at SS: L2 inputs -5.5 ps (u_bank0) and -6.9 ps (u_bank3), one return output of u_bank0 -26.3 ps; hold at FF: four L2 inputs of u_bank0 and u_bank3 -2.3 to -9.4 ps; every other group positive; the script's own check passes; **open** | top-16 (`runs/sixth_pass.rst`) |
+| Channels between partitions | at most 12 um, plain | 2.74 um between banks, 5.4 um bank to pack, no rows in them | top floorplan (`scripts/check_floorplan.tcl`) |
+| Bank: timing at sign-off | met in every mode and corner | setup +16.2 ps at SS, hold +0.3 ps at FF, both modes; slew and capacitance clean | bank-16 `signoff` |
+| Pack: timing at sign-off | met in every mode and corner | setup +15.9 ps at SS, hold +4.5 ps at FF, both modes | pack-16 `signoff` |
+| Top: timing at sign-off | as above | setup +9.1 ps at SS, hold +4.6 ps at FF, both modes; slew and capacitance clean (top-16: -26.5 ps on 28 endpoints, 25 slew pins) | top-18 `signoff` |
+| Bank, pack: routing | no violations | none; DRC and LVS pass at sign-off | bank-16, pack-16 |
+| Top: routing | no overflow, no violations | no overflow at global routing; no violations after the first route and after each ECO round's route; DRC (184 of 920 windows) and LVS pass at sign-off | top-18 |
+| SLVT share | at most 35% at each level | 0% at every level | bank-16, pack-16, top-18 |
+| IR drop | at most 3% per rail (top 2%, partitions 1% each) | bank 0.85% VDD, 0.88% VSS; pack 0.25%, 0.27%; top 1.53% VDD, 1.43% VSS | bank-16, pack-16, top-18 `signoff` |
+| Scan chains | at most 3,000 flip-flops each | 18 chains of 2,379 at the top, each shifted end to end on the final netlists (SCAN PASS) | top-18, bank-16, pack-16 |
+| Flat port slack | non-negative at every port of all four banks | setup at SS: one L2 control input of each bank, -1.3 to -7.5 ps; hold at FF: one of `u_bank3`'s, -1.3 ps; every other group positive, the return outputs included (top-16: -26.3 ps); **open** | top-18 with bank-16 and pack-16 (`runs/seventh_pass.rst`) |
 | Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles (workload columns chosen for even banks; worst columns 2.07) | `test=workload` |
 | Independent atomics | 4 per cycle | 4.000 | `test=workload` |
 | Same-address integer atomics | 1 per cycle | 1.000 | `test=workload` |
 | Same-address float atomics | 1 per 3 cycles | 0.333 | `test=workload` |
 | Atomic latency, hit | at most 14 cycles | 12 (integer 10, float 12) | `test=workload` |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 29 of 30 and 19 of 20 in control, the two survivors changing no output; pack 30 of 30 and 20 of 20; top passes `signoff`'s mutant check | `signoff`, top-16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 29 of 30 and 19 of 20 in control, the two survivors changing no output; pack 30 of 30 and 20 of 20; top passes `signoff`'s mutant check | `signoff`, top-18 |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100%; top 99.9% of lines and branches | `signoff run --only` |
-| CI time | about 20 minutes | 798 s (13 min 18 s) on the CI run of commit 0aa4a3e | `.ci/run` |
-| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-16); pack **SIGNOFF PASS** (pack-16); top **SIGNOFF FAIL**, open on slack and electrical | `build/signoff/LEVEL/` |
+| CI time | about 20 minutes | 597 s on the last CI run (commit f57b156) | `.ci/run` |
+| Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-16); pack **SIGNOFF PASS** (pack-16); top **SIGNOFF PASS** (top-18) | `build/signoff/LEVEL/` |
 
-Open items, each with its figure and cause in `signoff/pending` and the run records:
+Open items:
 
-- **Top setup and slew.** Top-16 misses setup by 26.5 ps at SS on 28 endpoints inside the top and the slew limit
-  on 25 pins (`sau:slack`, `sau:electrical`). The top's ECO repaired both on the routed extraction, but it timed
-  the nets it changed without parasitics, and legalizing its 86 new cells moved 1,168 others, so 2,464 nets were
-  routed again (63 minutes). A second ECO round with estimated wires on the changed nets, and fewer moves, is the
-  next step.
-- **Rebudget and flat timing.** Flat timing on top-16 misses by 5.5 to 26.3 ps of setup on three bank pins and
-  2.3 to 9.4 ps of hold on four L2 inputs (`runs/sixth_pass.rst`). Version 2 of the bank's budgets is to be
-  derived from this run, and the bank rebuilt on it; `make handoff` fails until version 2 exists, as it must.
-- **One `make signoff`.** Every stage of this pass ran under `make` from an empty build folder, but in three
-  commands (the partitions, the top, then `make signoff`), and the top's ECO ran a second time when `make signoff`
-  found its script's stamp, taken when `make sau` started, older than the script; that run was stopped. At this
-  machine's pace the stages took 5.7 h in all, 1.3 h of it the three sign-off runs and 2.4 h the top's route and
-  ECO; the partitions ran side by side, so the wall time from the empty folder to the top's sign-off was about
-  5 h (`runs/stage_times.csv`).
+- **Flat timing and budget version 2.** Flat timing of top-18 misses on one L2 control input of each bank by 1.3
+  to 7.5 ps of setup, and on one of `u_bank3`'s by 1.3 ps of hold. Version 2 of the bank's budgets is committed
+  and its bank passes its own sign-off (bank-19), but no top has been built on it yet, and a
+  flat preview of top-17 with bank-18 expanded still missed by 10.7 ps, through delay cells that each level had
+  put on the same path against the other's old budget (`runs/seventh_pass.rst`).
+- **One `make signoff`.** The committed flow has not run from an empty build folder. Each ECO round's detailed
+  route takes about 70 minutes at 14 threads however few nets change, so the second round adds about 75 minutes
+  to the 5.7 h of stages that the sixth pass took with one round (`runs/stage_times.csv`).
 - The worst image columns at the common widths run at 2.07 cycles a store, and line writes behind a waiting
   atomic are taken two in five cycles (`doc/protocol_models.rst`).
 
