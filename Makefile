@@ -125,13 +125,13 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(call hash,flow/lib/eco.tcl flow/lib/e
 # fails at sign-off's bars. The first is the stage above, whose script reads flow/sau/eco.tcl; its database is
 # kept as eco_first.odb. The second (flow/sau/eco_second.tcl) repairs what the first round's route leaves.
 $(BUILD)/sau/eco_first.odb: $(BUILD)/%/eco_first.odb: $(BUILD)/%/route.odb \
-		$(call hash,flow/lib/eco.tcl) $$(call hash,flow/$$*/eco.tcl flow/$$*/eco_procs.tcl flow/$$*/eco_extract.tcl) \
+		$(call hash,flow/lib/eco.tcl flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco.tcl flow/$$*/eco_procs.tcl) \
 		$(FUNC_SDC) $(CORNERS) $(COMMON)
 	$(call run_stage,eco) && mv $(@D)/eco.odb $@
 
 $(BUILD)/sau/eco.odb: $(BUILD)/%/eco.odb: $(BUILD)/%/eco_first.odb \
-		$$(call hash,flow/$$*/eco_second.tcl flow/$$*/eco_procs.tcl flow/$$*/eco_extract.tcl) $(FUNC_SDC) $(CORNERS) \
-		$(COMMON)
+		$(call hash,flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco_second.tcl flow/$$*/eco_procs.tcl) \
+		$(FUNC_SDC) $(CORNERS) $(COMMON)
 	start=$$(date +%s) && FLOW_LEVEL=$* FLOW_BUILD=$(@D) FLOW_THREADS=$(call threads,$*) \
 	  $(OPENROAD) -exit -no_init -threads $(call threads,$*) -log $(@D)/eco_second.log flow/$*/eco_second.tcl && \
 	  test -s $@ && $(call stage_time,$*,eco_second,$(call threads,$*))

@@ -109,7 +109,7 @@ applies.
 The top's ECO adds cells as well, and runs in two rounds, each routed in detail: the stage's script reads
 ``flow/sau/eco.tcl`` for the first round, whose database ``make`` keeps as ``eco_first.odb``, and
 ``flow/sau/eco_second.tcl`` runs the second on it (both with ``flow/sau/eco_procs.tcl``). A round extracts its
-input in a session of its own (``flow/sau/eco_extract.tcl``), reads the SDC again over the extraction, and judges
+input in a session of its own (``flow/lib/eco_parasitics.tcl``), reads the SDC again over the extraction, and judges
 the database at sign-off's bars: setup and hold at zero, slew at 320 ps. Where nothing fails it passes the
 database through. Otherwise it keeps to moves that keep a net's extracted parasitics where it can: it gives each
 net over 288 ps of slew the smallest larger driver of the same function that mends it, buffers only the nets that

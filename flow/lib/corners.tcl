@@ -46,7 +46,8 @@ proc repair_hold_at_loads {setup_floor} {
   set tried {}
   for {set round 0} {$round < $hold_load_rounds} {incr round} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1         -slack_max [expr {$hold_margin - 0.05}]] {
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin - 0.05}]] {
       lappend ends [get_full_name [get_property $path endpoint]]
     }
     set round_added 0

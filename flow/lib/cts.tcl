@@ -201,8 +201,6 @@ source flow/$level/clock.tcl
 
 # Time against the built tree, so that port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 reread_flow_constraints
 

@@ -21,7 +21,7 @@ proc eco_extract {odb spef} {
   global build
   file delete -force $build/$spef
   exec env FLOW_ECO_EXTRACT=$odb FLOW_ECO_SPEF=$spef openroad -exit -no_init -threads $::env(FLOW_THREADS) \
-    -log $build/[file rootname $spef]_parasitics.log flow/sau/eco_extract.tcl
+    -log $build/[file rootname $spef]_parasitics.log flow/lib/eco_parasitics.tcl
   if {![file exists $build/$spef] || [file size $build/$spef] == 0} {
     error "extraction of $odb wrote no parasitics"
   }
