@@ -125,10 +125,10 @@ routing has no overflow.
 Clocking
 --------
 
-``clk`` enters the top on the west edge at y = 255.0 um, the north end of the pin stretch around the band. Each
-partition has its own tree from its ``clk`` pin, and the top's tree drives those pins, its own flip-flops and
-clock gates, and ``u_desc``. Clock gates are the RTL's ``sau_clock_gate`` instances (ICGx1) and stay in place
-through synthesis. Every level builds its tree in ``flow/LEVEL/clock.tcl`` with BUFx4 to BUFx12 (LVT) and
+``clk`` enters the top on the west edge at y = 248.7 um (run top-18), the north end of the pin stretch around
+the band. Each partition has its own tree from its ``clk`` pin, and the top's tree drives those pins, its own
+flip-flops and clock gates, and ``u_desc``. Clock gates are the RTL's ``sau_clock_gate`` instances (ICGx1) and
+stay in place through synthesis. Every level builds its tree in ``flow/LEVEL/clock.tcl`` with BUFx4 to BUFx12 (LVT) and
 clustered leaves, and estimates clock wires on M5.
 
 =============== ===================== ============================================================
@@ -218,9 +218,9 @@ Supply pins
 The cluster feeds the unit only on its M9 straps, from a grid of its own that lands on them in rows. Each rail has
 a row every 43.2 um, and the VDD and VSS rows alternate, 21.6 um apart. The top's supply pins mark the landings: a
 1.6 x 1.6 um pin on every M9 strap where it crosses the M8 strap of its own rail nearest to the row, so that the
-via stack under the landing is complete. No pin lies in the keep-out. VDD has 197 pins in 10 rows and VSS 178 in
-9 rows. The cluster must land on every pin, and the drop of its own grid up to the pins is outside the unit's
-budget. ``flow/sau/power_pins.tcl`` makes the pins after the grid is built.
+via stack under the landing is complete. No pin lies in the keep-out. In run top-18, VDD has 180 pins and VSS
+178, in nine rows each. The cluster must land on every pin, and the drop of its own grid up to the pins is
+outside the unit's budget. ``flow/sau/power_pins.tcl`` makes the pins after the grid is built.
 
 Sizing
 ~~~~~~

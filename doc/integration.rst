@@ -2,7 +2,7 @@ Integration guide
 =================
 
 Gouveia-SAU is the typed image store and atomic unit of one shader cluster. It is a hard macro of 220.536 x
-403.38 um in ASAP7, built for 850 MHz at SS, with one clock, one synchronous reset, a request and return interface
+393.39 um in ASAP7, built for 850 MHz at SS, with one clock, one synchronous reset, a request and return interface
 on its west edge and four L2 links on its east edge. Inside it are four copies of the bank partition
 (``sau_bank``) and one pack partition (``sau_pack``). You receive it as a top-level GDS with abstracts, timing
 views, netlists, parasitics and constraints for every level, listed in a manifest. The ports, operations and
@@ -12,23 +12,22 @@ it in the cluster.
 Clock
 -----
 
-``clk`` is the cluster's core clock, 850 MHz (1,176 ps). It enters on the west edge at y = 255.0 um, on M4, and
-every register of the unit is on it. The unit has its own clock tree, so treat ``clk`` as one sink with a large
-insertion delay. The mean clock arrival at the unit's registers, measured by sign-off on run top-13:
+``clk`` is the cluster's core clock, 850 MHz (1,176 ps). It enters on the west edge on M4, at y = 248.7 um, the
+north end of the signal pins, and every register of the unit is on it. The unit has its own clock tree, so treat
+``clk`` as one sink with a large insertion delay. Sign-off of run top-18 measured the mean clock arrival at the
+top's registers, and the largest offset from that mean among the top's port registers:
 
-======== ===================
-Corner   Mean arrival (ps)
-======== ===================
-SS       639.7
-TT       472.1
-FF       378.4
-======== ===================
+======== =================== ==================================
+Corner   Mean arrival (ps)   Largest port register offset (ps)
+======== =================== ==================================
+SS       437.6               50.5
+TT       323.8               39.8
+FF       260.4               33.9
+======== =================== ==================================
 
 Every port budget counts from that mean arrival, not from the ``clk`` pin. Balance the clock of the cluster's
-registers that talk to the unit so that they are clocked at the same time as the unit's own registers, or take
-the difference out of your side of each budget. The unit's timing models carry the insertion delay in their
-arcs. In the top's hand-off models of run top-13, ``req_ready`` follows the ``clk`` pin by 764 ps at SS and
-440 ps at FF into 1.44 fF.
+registers that talk to the unit so that they are clocked at the same time as the unit's registers, or take the
+difference out of your side of each budget. The unit's timing models carry the insertion delay in their arcs.
 
 ========================= ========= ============ =============================================
 Ports                     Direction Budget (ps)  Meaning of the budget
@@ -42,6 +41,11 @@ Ports                     Direction Budget (ps)  Meaning of the budget
 
 The budgets are external delays in ``func`` mode, with a minimum external delay of zero on every port. In
 ``shift`` mode every port has 4,000 ps each way.
+
+Each L2 link passes through the top's strip of port buffers to its bank. Version 2 of the bank's budgets
+gives the link's control inputs 720 ps for setup and -30 ps for hold at the bank's pins (see "Bank budget
+versions"), which changes only how the time is shared between the top and the bank. The budgets at the unit's
+``l2_B_*`` ports, which are the ones that you must meet, stay at 640 ps each way with a minimum of zero.
 
 Reset
 -----
@@ -122,22 +126,27 @@ Power
 -----
 
 The unit has two supplies, ``VDD`` and ``VSS``. The floorplan document's section "Power grid" gives the grid:
-rails on M1 and M2, straps on M5 and M6 at every level, M7 straps at 10.8 um over the whole die, and an M8 and M9
-mesh of 1.6 um wide straps at 21.6 um that carries both supplies over the whole die, keep-out included. The top's
-power pins are on M9, and the cluster's grid meets the mesh there.
+rails on M1 and M2, straps on M5 and M6 at every level, vertical M7 straps of 0.544 um at a 2.7 um pitch over the
+whole die, and an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch that carries both supplies over the whole
+die, keep-out included.
 
-The supply pins are to be spread over the die, so their positions and pitch follow the floorplan document's
-section "Power grid" as it stands when you receive the unit. In the abstract of run top-13 each supply has ten M9
-stripes over the full height of the die, one every 21.6 um. Take the shapes from the abstract that you receive,
-not from this guide.
+The cluster feeds the unit only through the top's supply pins, which lie on the M9 straps of the mesh. Each pin
+is a 1.6 x 1.6 um square where an M9 strap crosses an M8 strap of the same supply, so that the via stack under it
+is complete. The pins stand in rows across the die, a row of each supply every 43.2 um, with the ``VDD`` and
+``VSS`` rows alternating 21.6 um apart, and none lies in the keep-out. In run top-18, ``VDD`` has 180 pins and
+``VSS`` 178, in nine rows each across the 20 M9 straps of each supply. Land the cluster's grid on every pin. The
+drop in the cluster's grid up to the pins is outside the unit's budget. Take the shapes from the abstract that you
+receive, not from this guide.
 
-The static IR-drop limit is 3% of the supply, shared as 2% at the top and 1% in each partition. Run top-13 dropped
-4.1% on ``VDD`` and 3.9% on ``VSS`` with the supplies entering only at those pin shapes (see "Known limits").
+The static IR-drop limit is 3% of the supply, shared as 2% at the top and 1% in each partition. With ideal
+supplies at those pins, sign-off of run top-18 read 1.53% on ``VDD``, worst at the descriptor table, and 1.43% on
+``VSS``, worst in ``u_bank3``. The partitions read 0.85% on ``VDD`` and 0.87% on ``VSS`` (run bank-16), and
+0.25% and 0.27% (run pack-16).
 
 Keep-out and routing layers
 ---------------------------
 
-A 30 x 30 um keep-out fills the north-east corner (x from 190.536 to 220.536 um, y from 373.38 to 403.38 um). It
+A 30 x 30 um keep-out fills the north-east corner (x from 190.536 to 220.536 um, y from 363.39 to 393.39 um). It
 holds no cells and no routing below M8, and is reserved for the cluster's process monitor. Place the monitor
 there and reach it on M1 to M7 across the die's north or east edge. The unit's M8 and M9 mesh crosses the
 keep-out, so those two layers stay blocked over it.
@@ -149,7 +158,7 @@ M1 to M7            The unit's cells and signal routing (M2 to M7), clock nets o
                     cluster, except in the keep-out
 M8, M9              The unit's power mesh only. Blocked to the cluster, except for the power pins on M9
 Signal pins         M4 and M6. ``req_*``, ``ret_*``, ``clk``, ``rst_n`` and ``scan_*`` on the west edge,
-                    between y = 105.05 and 255.05 um; ``l2_B_*`` on the east edge beside ``u_bankB``
+                    between y = 98.7 and 248.7 um, and ``l2_B_*`` on the east edge beside ``u_bankB``
 =================== ==========================================================================================
 
 The top's abstract blocks each of these layers over the whole die, and leaves M1 to M7 and the threshold-voltage
@@ -159,25 +168,27 @@ Scan
 ----
 
 The unit has 18 scan chains, stitched by the flow after synthesis, with ``scan_en`` as the shift enable. Every
-flip-flop is a mux-D scan flip-flop. Chains 0 to 3 hold the top's own flip-flops only. Chains 4 and 5 run through
-``u_pack`` and chains 6 to 17 through ``u_bank0`` to ``u_bank3``, three each, and each of these ends with a segment
-of top flip-flops.
+flip-flop is a mux-D scan flip-flop. Chains 0 to 3 hold top flip-flops only. Chains 4 and 5 run through
+``u_pack``, and chains 6 to 17 through the banks, three each (6 to 8 through ``u_bank0``, 9 to 11 through
+``u_bank1``, 12 to 14 through ``u_bank2`` and 15 to 17 through ``u_bank3``). After its partition, each of these
+chains passes through a segment of top flip-flops before it reaches ``scan_out[k]``.
 
 ======== ============= ========================= ================= =================
 Chains   Partition     Flip-flops in the chain   In the partition  At ``scan_out``
 ======== ============= ========================= ================= =================
-0 to 3   none          2,304 each                none              as shifted in
-4        ``u_pack``    2,304                     1,040             as shifted in
-5        ``u_pack``    2,301                     1,041             inverted
-6 to 17  ``u_bankB``   2,304 each                2,162 or 2,160    as shifted in
+0 to 3   none          2,379 each                none              inverted
+4        ``u_pack``    2,379                     1,040             inverted
+5        ``u_pack``    2,362                     1,041             as shifted in
+6 to 17  ``u_bankB``   2,379 each                2,273 or 2,271    inverted
 ======== ============= ========================= ================= =================
 
-The lengths are those of run top-13 with bank-11 and pack-11, and the scan shift simulation passed a marker, 0011
-and a random pattern through all 18 chains on their final netlists. Every scan flip-flop inverts, because the
-kit's scan flip-flops have only a QN output, so a chain of odd length (chain 5) delivers its data inverted.
+The lengths are those of run top-18 with bank-16 and pack-16. On the final netlists of these runs the scan shift
+simulation passed a marker, 0011 and a random pattern through all 18 chains. Every scan flip-flop inverts,
+because the kit's scan flip-flops have only a QN output, so a chain of odd length delivers its data inverted and
+chain 5, of even length, delivers it as shifted in.
 
 To shift, hold ``scan_en`` high, drive ``scan_in[k]`` and clock ``clk``. The bit applied at one edge appears on
-``scan_out[k]`` after as many edges as the chain has flip-flops, so 2,304 edges load or unload every chain.
+``scan_out[k]`` after as many edges as the chain has flip-flops, so 2,379 edges load or unload every chain.
 ``scan_en`` also forces every clock gate open. Hold it low in functional operation.
 
 The shift mode's constraints are those of ``sau_shift.sdc`` in the hand-off:
@@ -192,8 +203,9 @@ Every port                      4,000 ps each way, from the mean clock arrival
 Derates                         5% on cells and nets, 10% on the register files
 =============================== ==================================================
 
-In run top-13's sign-off, shift mode had +5,111.5 ps of setup slack at SS and the same hold misses as ``func``
-mode (-19.8 ps at FF). The unit has no capture-mode constraints and no test patterns.
+In run top-18's sign-off, shift mode had +5,323.7 ps of setup slack at SS and +4.6 ps of hold slack at FF. The
+hold slack is that of ``func`` mode and an estimate, because its path ends at the descriptor table. The unit has
+no capture-mode constraints and no test patterns.
 
 Hand-off views
 --------------
@@ -201,7 +213,11 @@ Hand-off views
 ``make handoff`` builds the hand-off from the final databases of the three levels into ``build/handoff/``, one
 folder a level. Name the run that made the databases, for all levels at once or for each::
 
-    make handoff HANDOFF_RUN_sau_bank=bank-11 HANDOFF_RUN_sau_pack=pack-11 HANDOFF_RUN_sau=top-13
+    make handoff HANDOFF_RUN_sau_bank=bank-16 HANDOFF_RUN_sau_pack=pack-16 HANDOFF_RUN_sau=top-18
+
+The partitions in a hand-off must be those that the top was signed off with, because ``make handoff`` holds their
+views to the checksums that the top's sign-off recorded (see "Reading the manifest"). For top-18 these are
+bank-16 and pack-16. No hand-off has yet been built from the databases of these three runs.
 
 ============================= ===================================================================================
 File                          Contents
@@ -229,7 +245,7 @@ constraints without ``set_driving_cell``, which the model would otherwise add in
 ``scan_en`` free, so that they also hold the scan paths.
 
 One SPEF serves every corner, because the kit has one set of extraction rules with a single process model.
-Sign-off extracts the same file for SS, TT and FF. For runs bank-11, pack-11 and top-13, the flow's parasitics
+Sign-off extracts the same file for SS, TT and FF. For runs bank-16, pack-16 and top-18, the flow's parasitics
 and sign-off's three files differ only in their date line.
 
 Each SDC sources the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``) and sets its budgets with
@@ -267,26 +283,40 @@ handoff-catches`` shows each of these failures on a bad copy.
 Bank budget versions
 ~~~~~~~~~~~~~~~~~~~~
 
-Version 1 of the bank's port budgets is derived in the floorplan document, section "Port budgets, version 1",
-from the longest top-level routes. The specification asks for one rebudget from flat timing with extracted
-parasitics at both levels, which will be version 2. It is needed for two reasons:
+The bank's port budgets come in two versions, and the hand-off ships both. Version 1 is derived in the floorplan
+document, section "Port budgets, version 1", from the longest top-level routes. Version 2 is the one rebudget
+from flat timing with extracted parasitics at both levels that the specification asks for. The floorplan
+document gives its reasons in section "Port budgets, version 2". It changes only the link's control inputs
+(``l2_req_ready``, ``l2_rsp_valid`` and ``l2_rsp_id``), and every other port keeps its version 1 budget:
 
-* Version 1 was derived while the top's queue read ``xb_ready`` through its pop logic. The top now samples
-  ``xb_ready`` in a register of its own, so its share of that output is about 253 ps, not 500.
-* The flat timing of top-13 with bank-11 and pack-11 found the top missing setup through the bank's ready
-  output (down to -263.4 ps at SS on ``u_bank1``) and its L2 inputs (down to -148.8 ps on ``u_bank3``), while the
-  crossbar inputs kept +66.6 ps or more.
+=============================== ========= ============ ============
+Input delay at the bank's pins  Mode      Version 1    Version 2
+=============================== ========= ============ ============
+Maximum (setup)                 ``func``  680 ps       720 ps
+Minimum (hold)                  ``func``  0 ps         -30 ps
+Maximum (setup)                 ``shift`` 4,500 ps     4,500 ps
+Minimum (hold)                  ``shift`` 0 ps         -30 ps
+=============================== ========= ============ ============
 
-Version 2 does not exist yet, so ``make handoff`` fails on its two files today and builds everything else. On the
-final databases of bank-11, pack-11 and top-13 it built 30 of the 32 views in 6.5 minutes at three threads, of
-which the top's three timing-model sessions took 6.4 (110 to 144 s each).
+The flow and sign-off read version 2. Time a bank with the version that it was built on. Bank-16, which top-18
+was signed off with, was built on version 1. Bank-19 was built on version 2 and passes sign-off alone
+(``SIGNOFF PASS sau_bank``, setup +16.7 ps at SS and hold +1.9 ps at FF in both modes), but no top has been
+built on a version-2 bank.
 
 Known limits
 ------------
 
-The unit is not signed off. Run top-13's sign-off gives ``SIGNOFF FAIL`` on the clocks and macros checks, with
-every other failure open on a pending row. Both partitions pass (bank-11 and pack-11).
+Sign-off passes at each level: ``SIGNOFF PASS sau`` on run top-18 (29 checks), ``SIGNOFF PASS sau_bank`` on run
+bank-16 (27 checks) and ``SIGNOFF PASS sau_pack`` on run pack-16 (26 checks). Over both modes, run top-18's
+sign-off reads a worst setup slack of +9.1 ps at SS and a worst hold slack of +4.6 ps at FF, the latter an
+estimate, because its path ends at the descriptor table. The unit is not signed off as a whole, for the first
+reason below.
 
+* **Flat timing.** Flat timing of top-18 with bank-16 and pack-16 expanded, on each level's final netlist and
+  sign-off's extracted parasitics, misses setup at SS by 1.3 to 7.5 ps on one L2 control input of each bank, and
+  hold at FF by 1.3 ps on one of ``u_bank3``'s. Every other port group of the banks and the pack passes. Version 2
+  of the bank's budgets is meant to close these misses, but a whole design on version 2 has not been built, so
+  flat timing on version 2 has not run.
 * **Image columns.** No bank hash spreads every image column evenly at the common widths of 1,280 to 3,840
   texels. The worst columns need 2.07 cycles a store against 2.0, which the top testbench measured on the most
   uneven columns.
@@ -294,17 +324,4 @@ every other failure open on a pending row. Both partitions pass (bank-11 and pac
   figure through them carries a 10% derate and is an estimate, at every corner.
 * **Line writes behind a waiting atomic.** With two store-data slots, a stream of line writes to a bank behind an
   atomic that waits for its fill runs at two in every five cycles. The protocol models document derives this
-  rate from the bank's grant rule; it was not measured.
-* **Top timing.** Setup misses by 247.7 ps at SS, through the issue stage into the queues' entry gates, and hold
-  by 19.8 ps at FF on ``u_bank2``'s return data and by 5.5 ps at SS on ``u_bank3``'s L2 outputs (run top-13,
-  sign-off). 73 pins exceed the 320 ps slew limit at SS, and 51 register clock pins exceed the 60 ps clock slew
-  limit at TT (100.8 ps).
-* **Top routing.** Run top-13's detailed route was capped at three iterations and left 2,619 router violations,
-  which sign-off reads as 2,362 routing violations, 110 shorts in its LVS trace and 185 DRC markers. The GDS of
-  this run is not clean.
-* **IR drop.** 4.1% on ``VDD`` and 3.9% on ``VSS`` at the top against 2%, worst over ``u_bank1`` and
-  ``u_bank2``. The supply pins are to be spread over the die.
-* **Abstracts at the top.** Top-13 was placed against the partitions' clock-tree abstracts, so its partition
-  masters differ from the final abstracts on the obstructions of M2 to M6, which sign-off's macros check fails.
-* **Size.** The top's own logic has 41,341 cells against a cap of 39,000.
-* **Bank budgets.** Version 2 of the bank's constraints is still to come (see above).
+  rate from the bank's grant rule, and it was not measured.
