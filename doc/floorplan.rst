@@ -128,8 +128,8 @@ Clocking
 ``clk`` enters the top on the west edge at y = 248.7 um (run top-18), the north end of the pin stretch around
 the band. Each partition has its own tree from its ``clk`` pin, and the top's tree drives those pins, its own
 flip-flops and clock gates, and ``u_desc``. Clock gates are the RTL's ``sau_clock_gate`` instances (ICGx1) and
-stay in place through synthesis. Every level builds its tree in ``flow/LEVEL/clock.tcl`` with BUFx4 to BUFx12 (LVT) and
-clustered leaves, and estimates clock wires on M5.
+stay in place through synthesis. Every level builds its tree in ``flow/LEVEL/clock.tcl`` with BUFx4 to BUFx12
+(LVT) and clustered leaves, and estimates clock wires on M5.
 
 =============== ===================== ============================================================
 Sink            Position (um)         Distance from the top's ``clk`` pin
