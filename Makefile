@@ -285,6 +285,16 @@ flat-timing: signoff-runs
 flat-timing-catches:
 	bash scripts/flat_timing.sh --source $(FLAT_SOURCE) --catches
 
+# The top's timing at the partitions' pins through their views, against flat timing, setup at SS and hold at FF
+.PHONY: view-timing
+view-timing:
+	mkdir -p build/flat
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner sta -no_splash -exit -threads 2 scripts/view_timing.tcl > build/flat/view_timing_$$corner.log 2>&1 \
+	    || { grep "^FAIL" build/flat/view_timing_$$corner.log; exit 1; }; \
+	  cat build/flat/views/func_$$corner.txt; \
+	done
+
 # Scan shift simulation of the top on the final gate-level netlists of every level, and its failure on a broken copy
 # The scripts take the netlists in the order top, bank, pack.
 FINAL_NETLISTS = $(foreach level,sau sau_bank sau_pack,$(BUILD)/$(level)/final.v)

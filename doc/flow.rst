@@ -177,6 +177,10 @@ Target                         What it checks
 ``make flat-timing``           The top with every partition expanded, each level's final netlist and extracted
                                parasitics, in ``func`` and ``shift`` at SS and FF, with the slack at every port of
                                the four banks and the pack (``scripts/flat_timing.tcl``)
+``make view-timing``           The top's slack at the partitions' pins through their timing views, as the top's
+                               ``signoff`` reads them, beside flat timing's, group by group, setup at SS and hold
+                               at FF in ``func``. A report, not a check, and it fails only on a missing input
+                               (``scripts/view_timing.tcl``)
 ``make scan-shift``            A shift through all 18 chains on the final netlists, with each chain's length
                                (``tests/scan/``)
 ``make clock-report``          Insertion delay, skew and clock pin slew of each level, and each partition's

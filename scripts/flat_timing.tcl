@@ -343,16 +343,7 @@ foreach {check side} {setup max hold min} {
 }
 
 # Classify a partition's port
-proc port_group {module port} {
-  set patterns [dict get {
-    sau_bank {xb_* xb rt_* rt l2_* l2}
-    sau_pack {pk_in_* pk_in pk_out_* pk_out}
-  } $module]
-  foreach {pattern group} $patterns {
-    if {[string match $pattern $port]} { return $group }
-  }
-  return others
-}
+source $root/scripts/port_groups.tcl
 
 # Whether a partition's pin carries a clock
 proc clock_pin {pin} {

@@ -110,6 +110,7 @@ Open items:
 | `make sau_bank`, `make sau_pack`, `make sau` | One level through the whole flow to GDS in `build/flow/LEVEL/` (`doc/flow.rst`) |
 | `make signoff` | Every level to GDS, `signoff` on each level, then the project's own checks: physical targets, flat timing and the scan shift simulation |
 | `make physical`, `make flat-timing`, `make scan-shift`, `make clock-report` | One of the project's own checks; each has a `-catches` target that runs its bad inputs |
+| `make view-timing` | The top's slack at the partitions' pins through their views beside flat timing's, after `make flat-timing` |
 | `make handoff` | The hand-off views of every level with their manifest (`doc/integration.rst`); `make handoff-catches` runs its bad inputs |
 | `make stage-times` | Copies the build's stage times into `runs/stage_times.csv` |
 | `make model` | The Murphi protocol models (outside CI) |
