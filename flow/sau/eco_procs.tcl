@@ -288,10 +288,69 @@ proc eco_strip_changed_wires {file} {
   return $changed_nets
 }
 
+# Pins that the router reported without an access point, read from the session's log
+proc no_access_pins {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Take the wires off the nets of those pins
+proc strip_no_access_nets {pins} {
+  set block [ord::get_db_block]
+  set stripped 0
+  foreach pin $pins {
+    set separator [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$separator - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net on the pin $pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  puts "ECO: took the wires off $stripped nets of [llength $pins] pins without an access point"
+}
+
+# Route the changed nets, and route again where the router stops on a pin without an access point
+# In run top-19 the first round's route stopped in its second iteration with DRT-1231 on the SI pin of a
+# flip-flop that the round had not touched, beside cells that it had resized. Rerouting that net needs the pin's
+# access again, so its wires come off as well, and the route starts over, at most three times.
+proc eco_detailed_route {name log} {
+  global build
+  set reports $build/reports
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1} error]} {
+      return
+    }
+    set pins [no_access_pins $log]
+    if {![string match *DRT-1231* $error] || ![llength $pins] || $attempt >= 3} {
+      error $error
+    }
+    puts "ECO: detailed route attempt $attempt stopped on [llength $pins] pins without an access point: $pins"
+    strip_no_access_nets $pins
+  }
+}
+
 # One round of the ECO on a routed database that this session has opened: extract it, judge it at sign-off's bars
 # with the ECO's constraints, and where anything fails, repair, legalize and route the changed nets again. Writes
 # eco.odb, a copy of the input where nothing fails.
-proc eco_round {input spef changes} {
+proc eco_round {input spef changes log} {
   global build eco_setup_margin eco_slew_target setup_repair_options
   set reports $build/reports
   file mkdir $reports
@@ -328,7 +387,7 @@ proc eco_round {input spef changes} {
   eco_legalize
   eco_strip_changed_wires $changes
   global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
-  detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1
+  eco_detailed_route $name $log
   check_antennas -report_file $reports/${name}_antennas.rpt
   write_db $build/eco.odb
 }
