@@ -90,3 +90,7 @@ bank-18,sau_bank,final,,,,15.7,0.0,-0.2,0.5,,0,seventh_pass.rst,7
 bank-19,sau_bank,final,,,,16.7,0.0,,1.8,,0,seventh_pass.rst,7
 top-17,sau,final,,,,-18.5,-18.5,-8.8,,,0,seventh_pass.rst,14
 top-18,sau,final,,,,8.1,0.0,-8.8,4.9,,0,seventh_pass.rst,14
+bank-20,sau_bank,final,,,,16.7,0.0,,1.8,,0,release_1_0.rst,7
+pack-17,sau_pack,final,,,,15.4,0.0,,4.5,,0,release_1_0.rst,7
+top-19,sau,grt,,,,-10.5,-127.7,-10.5,1.0,0,,release_1_0.rst,14
+top-19,sau,route,,,,-31.9,,-10.5,1.5,,0,release_1_0.rst,14

@@ -20,6 +20,14 @@ levels still misses on one L2 input of each bank, and the bank's second budget v
 it, has not yet been built into a whole design. `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on run
 bank-16, **SIGNOFF PASS sau_pack** (26 checks) on run pack-16 and **SIGNOFF PASS sau** (29 checks) on run top-18.
 
+A release build, one `make -j2 signoff` from a clean clone of commit febc8f1 with an empty build folder, ran
+both partitions on budget version 2 to **SIGNOFF PASS sau_bank** (run bank-20, setup +16.7 ps, hold +1.9 ps)
+and **SIGNOFF PASS sau_pack** (run pack-17, +15.4 ps and +4.5 ps), and both also pass `signoff run --release`.
+Its top (run top-19) routed to the router's own end with no violations, but stopped in the first ECO round's
+detailed route on DRT-1231, a pin without an access point (`runs/release_1_0.rst`). Commit ced88da routes
+again in that case; it has not run yet. So there is no release 1.0, no top built on version 2 and no flat
+timing on version 2, and the figures for the top in the table below are still those of top-18.
+
 The figures below come from these builds, which were made by `make` on this machine from a build folder kept
 from the sixth pass:
 
@@ -96,6 +104,12 @@ Open items:
   and its bank passes its own sign-off (bank-19), but no top has been built on it yet, and a
   flat preview of top-17 with bank-18 expanded still missed by 10.7 ps, through delay cells that each level had
   put on the same path against the other's old budget (`runs/seventh_pass.rst`).
+- **Release build.** The top's first ECO round stopped on DRT-1231 in run top-19. The retry of commit ced88da
+  has not run, and `make signoff` resumes at that round. The top's sign-off, flat timing on version 2, the
+  hand-off and the top's `signoff --release` wait on it.
+- **Partition timing views.** Their input checks are single values taken at an ideal input transition, so the
+  top reads the banks' inputs up to 104 ps better for setup through the views than flat timing does
+  (`make view-timing` on top-18, `runs/release_1_0.rst`). Flat timing is the reference.
 - **One `make signoff`.** The committed flow has not run from an empty build folder. Each ECO round's detailed
   route takes about 70 minutes at 14 threads however few nets change, so the second round adds about 75 minutes
   to the 5.7 h of stages that the sixth pass took with one round (`runs/stage_times.csv`).
