@@ -317,6 +317,10 @@ reason below.
   hold at FF by 1.3 ps on one of ``u_bank3``'s. Every other port group of the banks and the pack passes. Version 2
   of the bank's budgets is meant to close these misses, but a whole design on version 2 has not been built, so
   flat timing on version 2 has not run.
+* **Partition timing views.** Each input of a partition view has a single setup and hold value, taken at an
+  ideal input transition. At the top the banks' inputs see up to about 120 ps, so through the views the top
+  reads their setup up to 104 ps better than flat timing does, and the hold of a few inputs up to 25 ps worse
+  (``make view-timing`` on top-18). Judge the partitions' ports by flat timing.
 * **Image columns.** No bank hash spreads every image column evenly at the common widths of 1,280 to 3,840
   texels. The worst columns need 2.07 cycles a store against 2.0, which the top testbench measured on the most
   uneven columns.
