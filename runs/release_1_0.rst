@@ -44,6 +44,10 @@ The top (run top-19) was placed against the final views of bank-20 and pack-17 a
 detailed route (4,953 s at 14 threads, to the router's own end with no violations). The stage times are longer
 than the sixth pass's because the partitions' sign-off runs shared the cores.
 
+``runs/sau_route_top19.png`` shows top-19's routed database, drawn by ``flow/lib/picture.tcl`` with
+``FLOW_PICTURE_STAGE=route``: the pack in the north band, the four banks in the east column and the top's logic
+in the spine.
+
 The first ECO round read the routed extraction at setup -31.9 ps, hold +1.5 ps and 223 pins over the slew limit
 (top-16: -44.0 ps). It resized 127 drivers for slew, buffered the rest, repaired setup and hold, and routed
 1,938 nets again. The detailed route then stopped in its second iteration, 24 minutes in::
