@@ -14,5 +14,5 @@
 # resized cells, and only the nets of cells that moved or changed outline are routed again.
 
 source flow/sau/eco_procs.tcl
-eco_round route.odb eco_before.spef $build/eco_changes.txt $build/eco.log
+eco_round route.odb eco_before.spef $build/eco_changes.txt
 exit

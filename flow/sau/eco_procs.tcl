@@ -288,13 +288,10 @@ proc eco_strip_changed_wires {file} {
   return $changed_nets
 }
 
-# Pins that the router reported without an access point, read from the session's log
-proc no_access_pins {log} {
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
+# Pins that the router reported without an access point, read from its messages
+proc no_access_pins {text} {
   set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+  foreach {match pin} [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $text] {
     lappend pins $pin
   }
   return [lsort -unique $pins]
@@ -327,30 +324,43 @@ proc strip_no_access_nets {pins} {
   puts "ECO: took the wires off $stripped nets of [llength $pins] pins without an access point"
 }
 
-# Route the changed nets, and route again where the router stops on a pin without an access point
+# Route the changed nets, then check antennas and write eco.odb
 # In run top-19 the first round's route stopped in its second iteration with DRT-1231 on the SI pin of a
 # flip-flop that the round had not touched, beside cells that it had resized. Rerouting that net needs the pin's
-# access again, so its wires come off as well, and the route starts over, at most three times.
-proc eco_detailed_route {name log} {
+# access again, so its wires come off as well. The router keeps its own copy of the design between calls in one
+# session, and no run has shown that it starts cleanly again after that error, so the route starts over in a new
+# session: this one writes eco_reroute.odb with those wires off and ends with status 3, and the Makefile then runs
+# flow/sau/eco_reroute.tcl on it, at most three times. The session's log is not flushed while it runs, so the
+# router's messages are copied to a file of their own (reports/NAME_route_messages.log) and read from there.
+proc eco_finish_route {name} {
   global build
   set reports $build/reports
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1} error]} {
-      return
-    }
-    set pins [no_access_pins $log]
-    if {![string match *DRT-1231* $error] || ![llength $pins] || $attempt >= 3} {
+  set messages $reports/${name}_route_messages.log
+  utl::teeFileBegin $messages
+  set failed [catch {detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1} error]
+  utl::teeFileEnd
+  if {$failed} {
+    set channel [open $messages]
+    set text [read $channel]
+    close $channel
+    set pins [no_access_pins $text]
+    if {$error ne "DRT-1231" || ![llength $pins]} {
       error $error
     }
-    puts "ECO: detailed route attempt $attempt stopped on [llength $pins] pins without an access point: $pins"
+    puts "ECO: the detailed route stopped on [llength $pins] pins without an access point: $pins"
     strip_no_access_nets $pins
+    write_db $build/eco_reroute.odb
+    puts "ECO: wrote eco_reroute.odb, to be routed again in a new session"
+    exit 3
   }
+  check_antennas -report_file $reports/${name}_antennas.rpt
+  write_db $build/eco.odb
 }
 
 # One round of the ECO on a routed database that this session has opened: extract it, judge it at sign-off's bars
 # with the ECO's constraints, and where anything fails, repair, legalize and route the changed nets again. Writes
 # eco.odb, a copy of the input where nothing fails.
-proc eco_round {input spef changes log} {
+proc eco_round {input spef changes} {
   global build eco_setup_margin eco_slew_target setup_repair_options
   set reports $build/reports
   file mkdir $reports
@@ -387,7 +397,5 @@ proc eco_round {input spef changes log} {
   eco_legalize
   eco_strip_changed_wires $changes
   global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
-  eco_detailed_route $name $log
-  check_antennas -report_file $reports/${name}_antennas.rpt
-  write_db $build/eco.odb
+  eco_finish_route $name
 }

@@ -9,4 +9,4 @@ source flow/lib/open.tcl
 source flow/lib/corners.tcl
 source flow/sau/eco_procs.tcl
 open_corner_stage eco_first
-eco_round eco_first.odb eco_second_before.spef $build/eco_second_changes.txt $build/eco_second.log
+eco_round eco_first.odb eco_second_before.spef $build/eco_second_changes.txt
