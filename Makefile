@@ -124,31 +124,17 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(call hash,flow/lib/eco.tcl flow/lib/e
 # The top's ECO runs in two rounds, each routed in detail, and each passes its database through where nothing
 # fails at sign-off's bars. The first is the stage above, whose script reads flow/sau/eco.tcl; its database is
 # kept as eco_first.odb. The second (flow/sau/eco_second.tcl) repairs what the first round's route leaves.
-# A round whose detailed route stops on pins without an access point (DRT-1231) writes eco_reroute.odb with those
-# nets' wires off and ends with status 3; flow/sau/eco_reroute.tcl then routes it again in a new session, at most
-# three times. The round's stage-time row is then named ROUND_reroute and counts the whole round.
-ECO_FILES := flow/sau/eco_procs.tcl flow/sau/eco_reroute.tcl
-eco_reroute = status=$$?; attempt=1; \
-	while [ $$status -eq 3 ] && [ $$attempt -le 3 ]; do \
-	  FLOW_LEVEL=$* FLOW_BUILD=$(@D) FLOW_THREADS=$(call threads,$*) ECO_REPORT_NAME=$(1)_reroute_$$attempt \
-	  $(OPENROAD) -exit -no_init -threads $(call threads,$*) -log $(@D)/$(1)_reroute_$$attempt.log \
-	    flow/$*/eco_reroute.tcl; \
-	  status=$$?; attempt=$$((attempt + 1)); \
-	done; \
-	[ $$status -eq 0 ] && { [ $$attempt -eq 1 ] || $(call stage_time,$*,$(1)_reroute,$(call threads,$*)); }
-
 $(BUILD)/sau/eco_first.odb: $(BUILD)/%/eco_first.odb: $(BUILD)/%/route.odb \
-		$(call hash,flow/lib/eco.tcl flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco.tcl $(ECO_FILES)) \
+		$(call hash,flow/lib/eco.tcl flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco.tcl flow/$$*/eco_procs.tcl) \
 		$(FUNC_SDC) $(CORNERS) $(COMMON)
-	$(call run_stage,eco); $(call eco_reroute,eco) && mv $(@D)/eco.odb $@
+	$(call run_stage,eco) && mv $(@D)/eco.odb $@
 
 $(BUILD)/sau/eco.odb: $(BUILD)/%/eco.odb: $(BUILD)/%/eco_first.odb \
-		$(call hash,flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco_second.tcl $(ECO_FILES)) \
+		$(call hash,flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco_second.tcl flow/$$*/eco_procs.tcl) \
 		$(FUNC_SDC) $(CORNERS) $(COMMON)
 	start=$$(date +%s) && FLOW_LEVEL=$* FLOW_BUILD=$(@D) FLOW_THREADS=$(call threads,$*) \
 	  $(OPENROAD) -exit -no_init -threads $(call threads,$*) -log $(@D)/eco_second.log flow/$*/eco_second.tcl && \
-	  $(call stage_time,$*,eco_second,$(call threads,$*)); \
-	$(call eco_reroute,eco_second) && test -s $@
+	  test -s $@ && $(call stage_time,$*,eco_second,$(call threads,$*))
 
 # Fill, netlist, DEF and extracted parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb $(call hash,flow/lib/final.tcl) $(FUNC_SDC) $(CORNERS) $(COMMON)

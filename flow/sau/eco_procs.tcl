@@ -288,71 +288,34 @@ proc eco_strip_changed_wires {file} {
   return $changed_nets
 }
 
-# Pins that the router reported without an access point, read from its messages
-proc no_access_pins {text} {
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-# Take the wires off the nets of those pins
-proc strip_no_access_nets {pins} {
+# Route every net again from its guides, then check antennas and write eco.odb
+# The round's changed nets alone cannot be routed in detail beside the wires that the others keep. In run top-19
+# the first round's route stopped in its second iteration with DRT-1231 on the SI pin of a flip-flop that the
+# round had not touched, and a new session on that database, with that net's wires taken off as well, stopped in
+# its second iteration on the SE pin of another (request_data[12]). Each time the router had ripped up a net
+# that kept its wires and found no access point to route it back to. The top's first detailed route, from the
+# same guides, ended with no violations, and routing every net again takes about ten minutes more than the
+# changed nets alone (which took about 70 minutes), so the round takes the wires off every signal and clock net
+# and routes the whole level again from its global routes, which the incremental global route has kept up to
+# date for the changed nets. The extracted parasitics of nets that the round did not touch change with it, and
+# the second round judges the result on its own extraction.
+proc eco_finish_route {name} {
+  global build
+  set reports $build/reports
   set block [ord::get_db_block]
   set stripped 0
-  foreach pin $pins {
-    set separator [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$separator - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0} {
+      continue
     }
-    if {$inst eq "NULL"} {
-      error "ECO: no instance for the pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO: no net on the pin $pin"
-    }
-    set wire [[$iterm getNet] getWire]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr stripped
     }
   }
-  puts "ECO: took the wires off $stripped nets of [llength $pins] pins without an access point"
-}
-
-# Route the changed nets, then check antennas and write eco.odb
-# In run top-19 the first round's route stopped in its second iteration with DRT-1231 on the SI pin of a
-# flip-flop that the round had not touched, beside cells that it had resized. Rerouting that net needs the pin's
-# access again, so its wires come off as well. The router keeps its own copy of the design between calls in one
-# session, and no run has shown that it starts cleanly again after that error, so the route starts over in a new
-# session: this one writes eco_reroute.odb with those wires off and ends with status 3, and the Makefile then runs
-# flow/sau/eco_reroute.tcl on it, at most three times. The session's log is not flushed while it runs, so the
-# router's messages are copied to a file of their own (reports/NAME_route_messages.log) and read from there.
-proc eco_finish_route {name} {
-  global build
-  set reports $build/reports
-  set messages $reports/${name}_route_messages.log
-  utl::teeFileBegin $messages
-  set failed [catch {detailed_route -output_drc $reports/${name}_route_drc.rpt -verbose 1} error]
-  utl::teeFileEnd
-  if {$failed} {
-    set channel [open $messages]
-    set text [read $channel]
-    close $channel
-    set pins [no_access_pins $text]
-    if {$error ne "DRT-1231" || ![llength $pins]} {
-      error $error
-    }
-    puts "ECO: the detailed route stopped on [llength $pins] pins without an access point: $pins"
-    strip_no_access_nets $pins
-    write_db $build/eco_reroute.odb
-    puts "ECO: wrote eco_reroute.odb, to be routed again in a new session"
-    exit 3
-  }
+  puts "ECO: took the wires off $stripped nets, to route the level again from its global routes"
+  detailed_route -output_drc $reports/${name}_route_drc.rpt -drc_report_iter_step 5 -verbose 1
   check_antennas -report_file $reports/${name}_antennas.rpt
   write_db $build/eco.odb
 }
