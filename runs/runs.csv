@@ -94,3 +94,5 @@ bank-20,sau_bank,final,,,,16.7,0.0,,1.8,,0,release_1_0.rst,7
 pack-17,sau_pack,final,,,,15.4,0.0,,4.5,,0,release_1_0.rst,7
 top-19,sau,grt,,,,-10.5,-127.7,-10.5,1.0,0,,release_1_0.rst,14
 top-19,sau,route,,,,-31.9,,-10.5,1.5,,0,release_1_0.rst,14
+top-19,sau,eco_first,,,,-49.5,-1337.3,-10.5,-10.4,,0,release_1_0.rst,14
+top-19,sau,final,,,,2.0,0.0,-10.5,5.1,,0,release_1_0.rst,14

@@ -4,18 +4,18 @@ sau,bench_atomic_rate,4
 sau,bench_same_float_rate,0.333
 sau,bench_same_int_rate,1
 sau,bench_store_cycles,2
-sau,cell_area_um2,9902.37
+sau,cell_area_um2,9971.13
 sau,core_area_um2,85435.2
 sau,die_area_um2,86756.7
 sau,excepted_endpoints,0
 sau,exceptions,2
-sau,hold_slack_ns,0.004605
+sau,hold_slack_ns,0.005104
 sau,period_ns,1.176
-sau,power_mw,188.547
-sau,setup_slack_ns,0.009088
+sau,power_mw,188.445
+sau,setup_slack_ns,0.002031
 sau,synth_cells,46818
 sau,timed_endpoints,63162
-sau,wire_length_um,797434
+sau,wire_length_um,789990
 sau_bank,cell_area_um2,4495.67
 sau_bank,core_area_um2,10823.7
 sau_bank,die_area_um2,11290.5

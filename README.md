@@ -15,18 +15,24 @@ the four banks in the east column with plain 2.74 um channels between them, and 
 
 ## Status
 
-**Every level passes `signoff` on its own, but the design is not signed off as a whole**: flat timing across the
-levels still misses on one L2 input of each bank, and the bank's second budget version, which is meant to close
-it, has not yet been built into a whole design. `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on run
-bank-16, **SIGNOFF PASS sau_pack** (26 checks) on run pack-16 and **SIGNOFF PASS sau** (29 checks) on run top-18.
+**The design is not signed off as a whole, and release 1.0 is not made.** Each level has passed `signoff` on
+its own in an earlier build, but the release build's top fails its port skew check, and the top's `signoff --release` has not run.
+Flat timing on the bank's second budget version reads non-negative slack at every bank port. `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on run bank-16, **SIGNOFF PASS sau_pack**
+(26 checks) on run pack-16 and **SIGNOFF PASS sau** (29 checks) on run top-18; the table below holds their
+figures.
 
-A release build, one `make -j2 signoff` from a clean clone of commit febc8f1 with an empty build folder, ran
-both partitions on budget version 2 to **SIGNOFF PASS sau_bank** (run bank-20, setup +16.7 ps, hold +1.9 ps)
-and **SIGNOFF PASS sau_pack** (run pack-17, +15.4 ps and +4.5 ps), and both also pass `signoff run --release`.
-Its top (run top-19) routed to the router's own end with no violations, but stopped in the first ECO round's
-detailed route on DRT-1231, a pin without an access point (`runs/release_1_0.rst`). Commit ced88da routes
-again in that case; it has not run yet. So there is no release 1.0, no top built on version 2 and no flat
-timing on version 2, and the figures for the top in the table below are still those of top-18.
+The release build is one `make -j2 signoff` started from a clean clone of commit febc8f1 with an empty build
+folder, on budget version 2 (`runs/release_1_0.rst`). It ran both partitions to **SIGNOFF PASS sau_bank** (run
+bank-20, setup +16.7 ps, hold +1.9 ps) and **SIGNOFF PASS sau_pack** (run pack-17, +15.4 ps and +4.5 ps), and
+both also pass `signoff run --release`. Its top (run top-19) stopped twice in the first ECO round's detailed
+route on DRT-1231, a pin without an access point, and the build resumed on commit 47bf6b2, whose ECO rounds
+route the whole top again; `make` reran no stage before the ECO, whose inputs were unchanged in content. On it
+the top's final stage reads setup +2.0 ps at SS and hold +5.1 ps at FF, and `signoff` gives **SIGNOFF FAIL
+sau** (28 checks passed): setup +2.0 ps, hold +5.1 ps, DRC, LVS and IR drop (1.53%) pass, but the port skew at
+SS in `func` is 72.3 ps against 58.8 ps (231 of 1,614 port registers over; `ret_data[34]` at 370.7 ps against
+a mean of 443.1 ps). Top-18 passed that check; its ECO kept the clock nets' wires, and top-19's rounds routed
+them again, which is the first suspect but has not been checked. The build ran on
+three commits, so it is not a release build of one commit, and the table keeps the figures of top-18.
 
 The figures below come from these builds, which were made by `make` on this machine from a build folder kept
 from the sixth pass:
@@ -104,15 +110,27 @@ Open items:
   and its bank passes its own sign-off (bank-19), but no top has been built on it yet, and a
   flat preview of top-17 with bank-18 expanded still missed by 10.7 ps, through delay cells that each level had
   put on the same path against the other's old budget (`runs/seventh_pass.rst`).
-- **Release build.** The top's first ECO round stopped on DRT-1231 in run top-19. The retry of commit ced88da
-  has not run, and `make signoff` resumes at that round. The top's sign-off, flat timing on version 2, the
-  hand-off and the top's `signoff --release` wait on it.
+- **Release build and the top's ECO.** Top-19's ECO rounds could not route only the nets that they changed:
+  the router stopped on DRT-1231 at a flip-flop pin that no round had touched, once in the round's session and
+  once in a new one. Each round now routes the whole top again (commit 47bf6b2). That routed clean, but it
+  moves the long crossbar nets' parasitics: the first round aimed at setup +10.1 ps and the second read
+  -49.5 ps on the new wires. The second round's repair and route happened to land at +2.0 ps. A round that
+  routes everything cannot hold what it aims at, so the ECO does not converge by construction
+  (`runs/release_1_0.rst`).
+- **Flat timing on version 2.** Flat timing of top-19 with bank-20 and pack-17 reads non-negative slack in
+  every port group of every bank and of the pack, in `func` and `shift` at SS and FF (L2 inputs: setup +45.0 ps
+  at worst, hold +4.3 ps), and the script passes on its own checks, but on a top that fails its own port skew check
+  (`runs/release_1_0.rst`). The physical report and the scan shift (SCAN PASS) pass on the release build too.
+- **Release 1.0.** The hand-off from the release build and the top's
+  `signoff --release` have not run. The top's `--release` run was started beside its ordinary sign-off and
+  stopped, because the two together took 46 GB of memory and 16 GB of swap.
 - **Partition timing views.** Their input checks are single values taken at an ideal input transition, so the
   top reads the banks' inputs up to 104 ps better for setup through the views than flat timing does
   (`make view-timing` on top-18, `runs/release_1_0.rst`). Flat timing is the reference.
-- **One `make signoff`.** The committed flow has not run from an empty build folder. Each ECO round's detailed
-  route takes about 70 minutes at 14 threads however few nets change, so the second round adds about 75 minutes
-  to the 5.7 h of stages that the sixth pass took with one round (`runs/stage_times.csv`).
+- **One `make signoff`.** The release build's stages took 6.5 h of stage time up to the top's GDS, the
+  partitions' sign-off included (`runs/stage_times.csv`); with the top's sign-off and flat timing one
+  `make signoff` takes about 7 h on this machine, over the six hours aimed at. The top's two ECO rounds (76 and
+  82 minutes) are what holds it back.
 - The worst image columns at the common widths run at 2.07 cycles a store, and line writes behind a waiting
   atomic are taken two in five cycles (`doc/protocol_models.rst`).
 
