@@ -124,18 +124,19 @@ routed again globally, in incremental mode; then every signal and clock net lose
 is routed again in detail from those global routes (``eco_finish_route``). ``eco_changes.txt`` and
 ``eco_second_changes.txt`` list every added, resized or moved cell.
 
-Up to commit 64e7a43 a round routed in detail only the nets that it had changed, around the wires of the rest.
-That took about 70 minutes at 14 threads however few the nets, as long as a whole route, and in the release
-build (run top-19) it stopped twice in its second iteration with DRT-1231, once in the round's own session and
-once in a new session on the round's database: the router had ripped up a net that kept its wires (the SI pin
-of ``u_address.second_data[147]``, then the SE pin of ``request_data[12]``) and found no access point to route it
-back to. The top's first detailed route, from the same kind of guides, had ended with no violations, so each
-round now routes everything again. The full route costs about ten minutes more; the extracted parasitics of the
-nets that the round did not touch change with it, and the second round judges the first on its own extraction.
-In run top-19 that cost was larger than hoped: the first round aimed at setup +10.1 ps, and the second read
--49.5 ps on the new wires before it repaired to +2.0 ps at the final stage; and the top then failed the port
-skew check at sign-off (72.3 ps against 58.8 ps), which top-18, whose ECO kept the clock nets' wires, had
-passed. Routing the clock nets again is the first suspect; it has not been checked.
+Up to commit 64e7a43 a round routed in detail only the nets that it had changed, around the wires of the rest. That
+took about 70 minutes at 14 threads however few the nets, as long as a whole route, and in the release build (run
+top-19) it stopped twice in its second iteration with DRT-1231, once in the round's own session and once in a new
+session on the round's database: the router had ripped up a net that kept its wires (the SI pin of
+``u_address.second_data[147]``, then the SE pin of ``request_data[12]``) and found no access point to route it back
+to. The top's first detailed route, from the same kind of guides, had ended with no violations, so each round now
+routes everything again. In top-19 the full routes of the two rounds took 72 and 78 minutes at 14 threads (the
+router's own elapsed time), against about 70 for the changed nets alone. The extracted parasitics of the nets that
+the round did not touch change with it, and the second round judges the first on its own extraction. In run top-19
+that cost was larger than hoped: the first round aimed at setup +10.1 ps, and the second read -49.5 ps on the new
+wires before it repaired to +2.0 ps at the final stage; and the top then failed the port skew check at sign-off
+(72.3 ps against 58.8 ps), which top-18, whose ECO kept the clock nets' wires, had passed. Routing the clock nets
+again is the first suspect; it has not been checked.
 
 Two rounds because the first cannot time its own new nets: in run top-17 the first round alone left one
 endpoint at -18.5 ps and one pin at 347 ps of slew, on a net that its slew buffering had made. The second round

@@ -93,15 +93,15 @@ router's pin access was not what changed. The error is raised where a worker fin
 inside its own route box while the net's kept wires reach the pin there; why the kept wires lead it there is
 not known.
 
-On 47bf6b2 the first round took the wires off 60,066 nets and routed the whole top again in about 52 minutes at
-14 threads (iterations: 28,551, 4,290, 3,275, 104, 4, 1, 1 and 0 violations), no antenna violations, 4,575 s
-for the whole round with its extraction and repair. Its repair had aimed at setup +10.1 ps and hold +5.0 ps on
-the routed extraction of the old wires. The second round read the new wires at setup **-49.5 ps** (TNS
--1,337.3 ps), hold -10.4 ps and no slew pins: the worst paths run from ``store_lane[2]`` into queue 2's head
-data, which the first route had timed at about -30 ps. Routing every net again moves the long crossbar nets'
-parasitics by tens of picoseconds, so a round that routes everything cannot hold what its repair aimed at. The
-second round resized 3 drivers for slew, swapped 47 threshold voltages, changed 24 cells, aimed at setup
-+10.0 ps and hold +5.0 ps, and routed the whole level again.
+On 47bf6b2 the first round took the wires off 60,066 nets and routed the whole top again in 72 minutes at 14
+threads (the router's elapsed time; the second round's took 78), through iterations of 28,551, 4,290, 3,275, 104,
+4, 1, 1 and 0 violations, with no antenna violations; 4,575 s for the whole round with its extraction and repair.
+Its repair had aimed at setup +10.1 ps and hold +5.0 ps on the routed extraction of the old wires. The second round
+read the new wires at setup **-49.5 ps** (TNS -1,337.3 ps), hold -10.4 ps and no slew pins: the worst paths run
+from ``store_lane[2]`` into queue 2's head data, which the first route had timed at about -30 ps. Routing every net
+again moves the long crossbar nets' parasitics by tens of picoseconds, so a round that routes everything cannot
+hold what its repair aimed at. The second round resized 3 drivers for slew, swapped 47 threshold voltages, changed
+24 cells, aimed at setup +10.0 ps and hold +5.0 ps, and routed the whole level again.
 
 The second round's full route ended with no violations. The final stage read setup +2.0 ps at SS and hold
 +5.1 ps at FF (``final_summary.rpt``), and the GDS followed.
@@ -151,7 +151,11 @@ printed SCAN PASS. ``make signoff`` then ended with Error 1 in ``signoff-summary
 What did not run
 ----------------
 
-``make view-timing``, ``make handoff`` and the top's ``signoff --release`` have not run on the release build. Release 1.0 is not made.
+``runs/sau_final_top19.png`` shows top-19's final database, drawn by ``flow/lib/picture.tcl`` with
+``FLOW_PICTURE_STAGE=final`` from the release build.
+
+``make view-timing``, ``make handoff`` and the top's ``signoff --release`` have not run on the release build.
+Release 1.0 is not made.
 
 Stage times are in ``runs/stage_times.csv``: commit febc8f1 for every stage up to the top's detailed route,
 47bf6b2 for the top's ECO rounds, final stage, GDS and sign-off. They add up to 7.5 h, the partitions' and the

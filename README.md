@@ -16,10 +16,11 @@ the four banks in the east column with plain 2.74 um channels between them, and 
 ## Status
 
 **The design is not signed off as a whole, and release 1.0 is not made.** Each level has passed `signoff` on
-its own in an earlier build, but the release build's top fails its port skew check, and the top's `signoff --release` has not run.
-Flat timing on the bank's second budget version reads non-negative slack at every bank port. `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on run bank-16, **SIGNOFF PASS sau_pack**
-(26 checks) on run pack-16 and **SIGNOFF PASS sau** (29 checks) on run top-18; the table below holds their
-figures.
+its own in an earlier build, but the release build's top fails its port skew check, and the top's
+`signoff --release` has not run. Flat timing on the bank's second budget version reads non-negative slack at
+every bank port. `signoff` gives **SIGNOFF PASS sau_bank** (27 checks) on run bank-16, **SIGNOFF PASS
+sau_pack** (26 checks) on run pack-16 and **SIGNOFF PASS sau** (29 checks) on run top-18; the table below holds
+their figures. The release build's routed top, run top-19, is in `runs/sau_final_top19.png`.
 
 The release build is one `make -j2 signoff` started from a clean clone of commit febc8f1 with an empty build
 folder, on budget version 2 (`runs/release_1_0.rst`). It ran both partitions to **SIGNOFF PASS sau_bank** (run
@@ -92,7 +93,7 @@ figure that involves a register file is an estimate.
 | SLVT share | at most 35% at each level | 0% at every level | bank-16, pack-16, top-18 |
 | IR drop | at most 3% per rail (top 2%, partitions 1% each) | bank 0.85% VDD, 0.88% VSS; pack 0.25%, 0.27%; top 1.53% VDD, 1.43% VSS | bank-16, pack-16, top-18 `signoff` |
 | Scan chains | at most 3,000 flip-flops each | 18 chains of 2,379 at the top, each shifted end to end on the final netlists (SCAN PASS) | top-18, bank-16, pack-16 |
-| Flat port slack | non-negative at every port of all four banks | setup at SS: one L2 control input of each bank, -1.3 to -7.5 ps; hold at FF: one of `u_bank3`'s, -1.3 ps; every other group positive, the return outputs included (top-16: -26.3 ps); **open** | top-18 with bank-16 and pack-16 (`runs/seventh_pass.rst`) |
+| Flat port slack | non-negative at every port of all four banks | setup at SS: one L2 control input of each bank, -1.3 to -7.5 ps; hold at FF: one of `u_bank3`'s, -1.3 ps; every other group positive, the return outputs included (top-16: -26.3 ps); **open** on top-18. Top-19 with bank-20 and pack-17 (budget version 2): every group non-negative in both modes at SS and FF (L2 inputs setup +45.0 ps, hold +4.3 ps at worst), on a top that fails its port skew check | top-18 with bank-16 and pack-16 (`runs/seventh_pass.rst`); top-19 (`runs/release_1_0.rst`, commit 47bf6b2) |
 | Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles (workload columns chosen for even banks; worst columns 2.07) | `test=workload` |
 | Independent atomics | 4 per cycle | 4.000 | `test=workload` |
 | Same-address integer atomics | 1 per cycle | 1.000 | `test=workload` |
@@ -105,11 +106,6 @@ figure that involves a register file is an estimate.
 
 Open items:
 
-- **Flat timing and budget version 2.** Flat timing of top-18 misses on one L2 control input of each bank by 1.3
-  to 7.5 ps of setup, and on one of `u_bank3`'s by 1.3 ps of hold. Version 2 of the bank's budgets is committed
-  and its bank passes its own sign-off (bank-19), but no top has been built on it yet, and a
-  flat preview of top-17 with bank-18 expanded still missed by 10.7 ps, through delay cells that each level had
-  put on the same path against the other's old budget (`runs/seventh_pass.rst`).
 - **Release build and the top's ECO.** Top-19's ECO rounds could not route only the nets that they changed:
   the router stopped on DRT-1231 at a flip-flop pin that no round had touched, once in the round's session and
   once in a new one. Each round now routes the whole top again (commit 47bf6b2). That routed clean, but it
