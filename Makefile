@@ -129,12 +129,21 @@ $(BUILD)/sau/eco_first.odb: $(BUILD)/%/eco_first.odb: $(BUILD)/%/route.odb \
 		$(FUNC_SDC) $(CORNERS) $(COMMON)
 	$(call run_stage,eco) && mv $(@D)/eco.odb $@
 
-$(BUILD)/sau/eco.odb: $(BUILD)/%/eco.odb: $(BUILD)/%/eco_first.odb \
+$(BUILD)/sau/eco_second.odb: $(BUILD)/%/eco_second.odb: $(BUILD)/%/eco_first.odb \
 		$(call hash,flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/eco_second.tcl flow/$$*/eco_procs.tcl) \
 		$(FUNC_SDC) $(CORNERS) $(COMMON)
 	start=$$(date +%s) && FLOW_LEVEL=$* FLOW_BUILD=$(@D) FLOW_THREADS=$(call threads,$*) \
 	  $(OPENROAD) -exit -no_init -threads $(call threads,$*) -log $(@D)/eco_second.log flow/$*/eco_second.tcl && \
-	  test -s $@ && $(call stage_time,$*,eco_second,$(call threads,$*))
+	  mv $(@D)/eco.odb $@ && $(call stage_time,$*,eco_second,$(call threads,$*))
+
+# The top's clock ECO balances the port registers' clock arrivals by threshold-voltage swaps of clock cells, which
+# keep every wire (flow/sau/clock_eco.tcl)
+$(BUILD)/sau/eco.odb: $(BUILD)/%/eco.odb: $(BUILD)/%/eco_second.odb \
+		$(call hash,flow/lib/eco_parasitics.tcl) $$(call hash,flow/$$*/clock_eco.tcl flow/$$*/eco_procs.tcl) \
+		$(FUNC_SDC) $(CORNERS) $(COMMON)
+	start=$$(date +%s) && FLOW_LEVEL=$* FLOW_BUILD=$(@D) FLOW_THREADS=$(call threads,$*) \
+	  $(OPENROAD) -exit -no_init -threads $(call threads,$*) -log $(@D)/clock_eco.log flow/$*/clock_eco.tcl && \
+	  test -s $@ && $(call stage_time,$*,clock_eco,$(call threads,$*))
 
 # Fill, netlist, DEF and extracted parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb $(call hash,flow/lib/final.tcl) $(FUNC_SDC) $(CORNERS) $(COMMON)

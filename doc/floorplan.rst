@@ -182,6 +182,13 @@ flip-flops' centroid (69.6, 31.3). On bank-11's placement its flip-flops sit 323
 west edge at y = 31 um they came 24 ps earlier, which is the one change of the bank's tree that gained in the
 trials. Place the bank's ``clk`` pin there when its outline changes next.
 
+The port registers' balance is mended after routing. The builder's gated return branch (the registers behind
+``u_collector.u_return_gate``) came out about 70 ps before the mean arrival of the top's registers at SS in run
+top-19, over the 58.8 ps that the requirements allow a port register. The top's clock ECO (``flow/sau/clock_eco.tcl``,
+described in the flow document, "Timing ECO") delays such branches by swapping their clock buffers from LVT to
+RVT, which keeps every wire. The better place for it is the tree stage, where a delay can be planned with the
+branch; that would rebuild the top from its tree, and it has not been done.
+
 Run ``make clock-report`` to print, for every level's clock tree database at SS and TT, the flip-flops' earliest,
 mean and latest clock arrival after the root, the clock gates' and the register files' arrivals, the worst clock
 pin slew, and at the top each partition's registers (its pin's arrival plus its view's tree paths) against the

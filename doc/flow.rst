@@ -24,6 +24,8 @@ Target                Script                What it does
 ``route.odb``         ``route.tcl``         Detailed routing
 ``eco.odb``           ``eco.tcl``           Setup repair by threshold-voltage swaps on extracted parasitics,
                                             where the level sets ``eco_setup_margin``; the top's own ECO
+                                            in two rounds (``eco_first.odb``, ``eco_second.odb``), then
+                                            its clock ECO (``flow/sau/clock_eco.tcl``)
 ``final.odb``         ``final.tcl``         Fill, DEF, netlist, extraction (``final.spef``) and reports
 ``final.gds``         KLayout               The DEF streamed with the kit's cell layouts and the
                                             partitions' own layouts merged in
@@ -136,7 +138,27 @@ the round did not touch change with it, and the second round judges the first on
 that cost was larger than hoped: the first round aimed at setup +10.1 ps, and the second read -49.5 ps on the new
 wires before it repaired to +2.0 ps at the final stage; and the top then failed the port skew check at sign-off
 (72.3 ps against 58.8 ps), which top-18, whose ECO kept the clock nets' wires, had passed. Routing the clock nets
-again is the first suspect; it has not been checked.
+again was not the cause: on extracted parasitics the port registers' clock arrivals of top-19's ``route.odb`` and
+``final.odb`` differ by -0.6 to +5.5 ps. The offset comes from the tree stage, and the clock ECO below mends it.
+
+The top's clock ECO (``flow/sau/clock_eco.tcl``, database ``eco.odb``, the second round's kept as
+``eco_second.odb``) balances the clock arrivals of the registers on the top's port paths, which the requirements
+hold within 5% of the period (58.8 ps) of the mean arrival of all the top's registers. The tree builder balances a
+gated branch against the free tree only coarsely, and in top-19 the return registers behind
+``u_collector.u_return_gate`` came about 70 ps before that mean at SS, each arrival taken midway between its
+early and late latency, as the constraints' ``mean_clock_arrival`` takes it. The stage extracts the second round's
+database, finds the port registers by tracing from every port except ``clk`` and the scan ports through logic to
+a flip-flop's data pin, and then, for the register furthest outside 30 ps of the mean, swaps the highest clock
+buffer on its clock path whose port registers all lie on the same side of the mean, from LVT to RVT to delay them
+(RVT to LVT to speed them up). It never swaps a buffer above a partition's or a register file's clock pin. A swap
+between flavors keeps the outline and the pins, so no wire changes and the extraction stays valid. After each
+swap the stage reads the constraints again, since every port budget counts from the register nearest the mean,
+and keeps the swap only if worst setup and hold at both corners stay at or above their values before the stage
+(or zero), and the clock pins below it stay within the design's worst clock pin slew at SS before the stage. It
+ends with an error if the slack falls below those floors or the spread grows. The first version read the
+constraints only at the end; on top-19 it then stopped with hold at -6.3 ps, on ``scan_in[0]`` into
+``ret_data[84]``'s scan input, whose clock it had delayed after the reference register had moved. Per-swap
+reading fixed that.
 
 Two rounds because the first cannot time its own new nets: in run top-17 the first round alone left one
 endpoint at -18.5 ps and one pin at 347 ps of slew, on a net that its slew buffering had made. The second round
