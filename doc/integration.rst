@@ -14,15 +14,16 @@ Clock
 
 ``clk`` is the cluster's core clock, 850 MHz (1,176 ps). It enters on the west edge on M4, at y = 248.7 um, the
 north end of the signal pins, and every register of the unit is on it. The unit has its own clock tree, so treat
-``clk`` as one sink with a large insertion delay. Sign-off of run top-18 measured the mean clock arrival at the
-top's registers, and the largest offset from that mean among the top's port registers:
+``clk`` as one sink with a large insertion delay. Sign-off of run top-20 measured the mean clock arrival at the
+top's registers, and the largest offset from that mean among the top's port registers (at most 58.8 ps, 5% of
+the period):
 
 ======== =================== ==================================
 Corner   Mean arrival (ps)   Largest port register offset (ps)
 ======== =================== ==================================
-SS       437.6               50.5
-TT       323.8               39.8
-FF       260.4               33.9
+SS       448.3               43.0
+TT       329.5               34.4
+FF       263.4               31.8
 ======== =================== ==================================
 
 Every port budget counts from that mean arrival, not from the ``clk`` pin. Balance the clock of the cluster's
@@ -133,15 +134,15 @@ die, keep-out included.
 The cluster feeds the unit only through the top's supply pins, which lie on the M9 straps of the mesh. Each pin
 is a 1.6 x 1.6 um square where an M9 strap crosses an M8 strap of the same supply, so that the via stack under it
 is complete. The pins stand in rows across the die, a row of each supply every 43.2 um, with the ``VDD`` and
-``VSS`` rows alternating 21.6 um apart, and none lies in the keep-out. In run top-18, ``VDD`` has 180 pins and
-``VSS`` 178, in nine rows each across the 20 M9 straps of each supply. Land the cluster's grid on every pin. The
+``VSS`` rows alternating 21.6 um apart, and none lies in the keep-out. In runs top-18 and top-20, ``VDD`` has
+180 pins and ``VSS`` 178, in nine rows each across the 20 M9 straps of each supply. Land the cluster's grid on every pin. The
 drop in the cluster's grid up to the pins is outside the unit's budget. Take the shapes from the abstract that you
 receive, not from this guide.
 
 The static IR-drop limit is 3% of the supply, shared as 2% at the top and 1% in each partition. With ideal
-supplies at those pins, sign-off of run top-18 read 1.53% on ``VDD``, worst at the descriptor table, and 1.43% on
-``VSS``, worst in ``u_bank3``. The partitions read 0.85% on ``VDD`` and 0.87% on ``VSS`` (run bank-16), and
-0.25% and 0.27% (run pack-16).
+supplies at those pins, sign-off of run top-20 read 1.53% on ``VDD``, worst at the descriptor table, and 1.43% on
+``VSS``, worst in ``u_bank3``. The partitions read 0.85% on ``VDD`` and 0.87% on ``VSS`` (run bank-20), and
+0.25% and 0.27% (run pack-17).
 
 Keep-out and routing layers
 ---------------------------
@@ -182,7 +183,7 @@ Chains   Partition     Flip-flops in the chain   In the partition  At ``scan_out
 6 to 17  ``u_bankB``   2,379 each                2,273 or 2,271    inverted
 ======== ============= ========================= ================= =================
 
-The lengths are those of run top-18 with bank-16 and pack-16. On the final netlists of these runs the scan shift
+The lengths are those of run top-20 with bank-20 and pack-17. On the final netlists of these runs the scan shift
 simulation passed a marker, 0011 and a random pattern through all 18 chains. Every scan flip-flop inverts,
 because the kit's scan flip-flops have only a QN output, so a chain of odd length delivers its data inverted and
 chain 5, of even length, delivers it as shifted in.
@@ -203,9 +204,11 @@ Every port                      4,000 ps each way, from the mean clock arrival
 Derates                         5% on cells and nets, 10% on the register files
 =============================== ==================================================
 
-In run top-18's sign-off, shift mode had +5,323.7 ps of setup slack at SS and +4.6 ps of hold slack at FF. The
-hold slack is that of ``func`` mode and an estimate, because its path ends at the descriptor table. The unit has
-no capture-mode constraints and no test patterns.
+In run top-20's sign-off, shift mode had +5,306.7 ps of setup slack at SS, and hold slack of +0.8 ps at SS and
++2.3 ps at FF, the same as ``func`` mode's. The worst hold path at SS and TT runs from ``scan_in[0]`` into the
+first flip-flop of chain 0, ``ret_data[84]``. The cluster's scan data at ``scan_in[0]`` must change no earlier
+than the mean clock arrival, as the minimum input delay of 0 ps says, since the unit holds it by only 0.8 ps. The
+unit has no capture-mode constraints and no test patterns.
 
 Hand-off views
 --------------
@@ -213,11 +216,12 @@ Hand-off views
 ``make handoff`` builds the hand-off from the final databases of the three levels into ``build/handoff/``, one
 folder a level. Name the run that made the databases, for all levels at once or for each::
 
-    make handoff HANDOFF_RUN_sau_bank=bank-16 HANDOFF_RUN_sau_pack=pack-16 HANDOFF_RUN_sau=top-18
+    make handoff HANDOFF_RUN_sau_bank=bank-20 HANDOFF_RUN_sau_pack=pack-17 HANDOFF_RUN_sau=top-20
 
 The partitions in a hand-off must be those that the top was signed off with, because ``make handoff`` holds their
-views to the checksums that the top's sign-off recorded (see "Reading the manifest"). For top-18 these are
-bank-16 and pack-16. No hand-off has yet been built from the databases of these three runs.
+views to the checksums that the top's sign-off recorded (see "Reading the manifest"). For top-20 these are
+bank-20 and pack-17. The hand-off of these three runs, from commit ff3c344, passed both checks (32 views; 13 files
+the same as those that the top's sign-off read); its manifest is in ``runs/handoff_manifest_release.tsv``.
 
 ============================= ===================================================================================
 File                          Contents
@@ -245,8 +249,8 @@ constraints without ``set_driving_cell``, which the model would otherwise add in
 ``scan_en`` free, so that they also hold the scan paths.
 
 One SPEF serves every corner, because the kit has one set of extraction rules with a single process model.
-Sign-off extracts the same file for SS, TT and FF. For runs bank-16, pack-16 and top-18, the flow's parasitics
-and sign-off's three files differ only in their date line.
+Sign-off extracts the same file for SS, TT and FF. For runs bank-16, pack-16, top-18 and top-20, the flow's
+parasitics and sign-off's files differ only in their date line.
 
 Each SDC sources the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``) and sets its budgets with
 ``at_mean_arrival clk``, which times them from the mean clock arrival at the registers once the tree is built.
@@ -298,29 +302,28 @@ Maximum (setup)                 ``shift`` 4,500 ps     4,500 ps
 Minimum (hold)                  ``shift`` 0 ps         -30 ps
 =============================== ========= ============ ============
 
-The flow and sign-off read version 2. Time a bank with the version that it was built on. Bank-16, which top-18
-was signed off with, was built on version 1. Bank-19 was built on version 2 and passes sign-off alone
-(``SIGNOFF PASS sau_bank``, setup +16.7 ps at SS and hold +1.9 ps at FF in both modes), but no top has been
-built on a version-2 bank.
+The flow and sign-off read version 2. Time a bank with the version that it was built on. Bank-20, which top-20
+was signed off with, was built on version 2 (``SIGNOFF PASS sau_bank``, setup +16.7 ps at SS and hold +1.9 ps
+in both modes). Bank-16, which top-18 was signed off with, was built on version 1.
 
 Known limits
 ------------
 
-Sign-off passes at each level: ``SIGNOFF PASS sau`` on run top-18 (29 checks), ``SIGNOFF PASS sau_bank`` on run
-bank-16 (27 checks) and ``SIGNOFF PASS sau_pack`` on run pack-16 (26 checks). Over both modes, run top-18's
-sign-off reads a worst setup slack of +9.1 ps at SS and a worst hold slack of +4.6 ps at FF, the latter an
-estimate, because its path ends at the descriptor table. The unit is not signed off as a whole, for the first
-reason below.
+Sign-off passes at each level: ``SIGNOFF PASS sau`` on run top-20 (29 checks), ``SIGNOFF PASS sau_bank`` on run
+bank-20 (27 checks) and ``SIGNOFF PASS sau_pack`` on run pack-17 (26 checks). Over both modes, run top-20's
+sign-off reads a worst setup slack of +2.1 ps at SS and a worst hold slack of +0.8 ps at SS and +2.3 ps at FF.
+These three runs come from one build that ran on three commits of the flow (the README, "Release 1.0"); a
+rebuild of one commit from an empty build folder has not run to the end.
 
-* **Flat timing.** Flat timing of top-18 with bank-16 and pack-16 expanded, on each level's final netlist and
-  sign-off's extracted parasitics, misses setup at SS by 1.3 to 7.5 ps on one L2 control input of each bank, and
-  hold at FF by 1.3 ps on one of ``u_bank3``'s. Every other port group of the banks and the pack passes. Version 2
-  of the bank's budgets is meant to close these misses, but a whole design on version 2 has not been built, so
-  flat timing on version 2 has not run.
+* **Flat timing.** Flat timing of top-20 with bank-20 and pack-17 expanded, on each level's final netlist and
+  sign-off's extracted parasitics, reads non-negative slack at every port of every bank and of the pack, in both
+  modes at SS and FF. The thinnest are the L2 inputs: setup +40.2 ps at SS at ``u_bank3``, hold +6.0 ps at FF at
+  ``u_bank1``.
+* **Thin hold at the scan input.** ``scan_in[0]`` into ``ret_data[84]`` holds by +0.8 ps at SS (see "Scan").
 * **Partition timing views.** Each input of a partition view has a single setup and hold value, taken at an
   ideal input transition. At the top the banks' inputs see up to about 120 ps, so through the views the top
-  reads their setup up to 104 ps better than flat timing does, and the hold of a few inputs up to 25 ps worse
-  (``make view-timing`` on top-18). Judge the partitions' ports by flat timing.
+  reads their setup up to 101 ps better than flat timing does, and the hold of a few inputs up to 24 ps worse
+  (``make view-timing`` on top-20). Judge the partitions' ports by flat timing.
 * **Image columns.** No bank hash spreads every image column evenly at the common widths of 1,280 to 3,840
   texels. The worst columns need 2.07 cycles a store against 2.0, which the top testbench measured on the most
   uneven columns.

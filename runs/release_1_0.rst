@@ -1,5 +1,5 @@
-Release 1.0 build (bank-20, pack-17, top-19)
-=============================================
+Release 1.0 build (bank-20, pack-17, top-19, top-20)
+====================================================
 
 This is the build for release 1.0: one ``make -j2 signoff`` from a clean clone of commit febc8f1 with an empty
 build folder, on this machine (15 cores, 47 GB). It is the first build of the whole design on budget version 2
@@ -120,14 +120,80 @@ The top's sign-off
 Setup (+2.0 ps at SS), hold (+5.1 ps at FF), DRC, LVS, routing, slew, IR drop (1.53%) and the other checks
 pass. The port registers' clock arrivals spread 72.3 ps at SS against the 58.8 ps allowed. Top-18 passed the
 same check. Its ECO kept the clock nets' wires; top-19's two rounds took them off with every other net and
-routed them again, which is the first suspect. It has not been checked against top-19's clock tree stage.
+routed them again, which was the first suspect (see the next section: it was not the cause).
 
 The top's ``signoff run --release`` was started beside that run and stopped after 20 minutes: each run's
 main process held about 24 GB, and the two together used 46 GB of memory and 16 GB of swap. It has to run
 alone, and has not.
 
+Port skew: the cause, and the clock ECO (top-20)
+------------------------------------------------
+
+A session of its own read top-19's ``route.odb`` on the first round's extraction (``eco_before.spef``) and
+``final.odb`` on ``final.spef``, and took the late clock arrival at SS of every flip-flop on a port path
+(1,613 of them). Between the two databases the arrivals differ by -0.6 to +5.5 ps (mean +3.2 ps), so routing
+the clock nets again did not cause the miss. The arrivals fall in two groups: the return registers (``ret_data``,
+``ret_mask``, ``ret_tag``, about 300) at 390 to 425 ps, behind the clock gate ``u_collector.u_return_gate`` and
+its 24 leaf buffers, and the request registers at 455 to 480 ps. Sign-off measures each register midway between
+its early and late latency against the mean of all 13,456 registers (443.1 ps), as the constraints'
+``mean_clock_arrival`` does, and the return registers lie up to 72.3 ps before it. Top-18 had the same two
+groups, 50.5 ps from the mean. The tree builder balances a gated branch against the free tree only coarsely, so
+the offset comes from the tree stage.
+
+Commit ff3c344 adds the top's clock ECO (``flow/sau/clock_eco.tcl``; the flow document, "Timing ECO"). It runs
+on the second round's database, now kept as ``eco_second.odb``, and swaps clock buffers from LVT to RVT where
+every port register below them lies early, holding setup, hold and clock pin slew. Only the stage and the
+Makefile changed, so ``make`` resumed the release build at the new stage: the second round's database was
+renamed to ``eco_second.odb`` by hand, since the rule that made it as ``eco.odb`` now makes it under that name,
+with the same inputs. The result is named top-20: top-19's second ECO round through the clock ECO, the final
+stage and the GDS.
+
+The stage ran three times:
+
+- The first version measured late arrivals against the port registers' own mean, not sign-off's measure, and
+  was stopped.
+- The second measured as sign-off does (it read 72.3 ps before, ``ret_data[34]`` at 370.7 ps against 443.1 ps,
+  the same figures as sign-off's) but read the constraints again only at the end. After 23 swaps it stopped
+  with its own error, hold at -6.3 ps against a floor of 0: the reference register of the port budgets had
+  moved with the mean, and the scan input ``scan_in[0]`` into ``ret_data[84]``'s scan pin lost hold. So the
+  stage's slack floor was seen to fail on a bad result.
+- The third, as committed, reads the constraints again after each swap. It kept 18 swaps in 1,357 s at 14
+  threads and refused two (``clkbuf_2_2_0_clk_regs``: setup -9.8 ps; ``clkbuf_1_0__f_u_collector.return_clk``:
+  hold -10.4 ps):
+
+  ======================================================= ======== ===========================================
+  Swapped from LVT to RVT                                  Count    What lies below
+  ======================================================= ======== ===========================================
+  ``clkbuf_1_0_0_clk``, ``delaybuf_29_clk``,              4        branches of the free tree whose port
+  ``clkbuf_2_0__f_clk``, ``clkbuf_2_1_0_clk_regs``                  registers are all early
+  ``clkbuf_2_0_0_clk_regs`` and 6 leaf buffers of          7        the collector's and the request stage's
+  ``clk_regs`` and ``clk``                                          control registers
+  ``clkbuf_0_u_collector.return_clk`` and 6 of its leaf    7        the return registers
+  buffers
+  ======================================================= ======== ===========================================
+
+  With the constraints read again at the end it read 43.0 ps from the mean (``request_valid``, which no
+  swappable buffer reaches alone), setup +2.1 ps and hold +1.6 ps with the ECO's link margins.
+
+The final stage (133 s) read setup +2.1 ps at SS and hold +2.3 ps at FF (+1.6 ps at SS), and the GDS followed.
+
+``signoff run signoff/sau.toml --record`` (3,452 s at -j8, started by ``make``) gives **SIGNOFF PASS sau**,
+29 checks passed, not applicable: frozen, antenna, rebuilt, faults, record:
+
+======================== ================================================================
+Item                     top-20
+======================== ================================================================
+Port skew, ``func``      SS 43.0 ps (``request_valid``), TT 34.4 ps, FF 31.8 ps (at most 58.8)
+Clock pin slew at TT     52.0 ps, at most 60
+Setup                    +2.1 ps at SS, +209.4 ps at TT, +295.5 ps at FF
+Hold                     +0.8 ps at SS, +2.6 ps at TT, +2.3 ps at FF
+IR drop                  1.53%
+======================== ================================================================
+
 Flat timing
 -----------
+
+Flat timing of top-19 (below) ran before the clock ECO; top-20's is in "Flat timing of top-20".
 
 ``make`` then ran flat timing of top-19 with bank-20 and pack-17 expanded (``scripts/flat_timing.sh``, signoff's
 netlists and parasitics, budget version 2). Each session's worst slack, and the worst of the banks' port
@@ -148,19 +214,71 @@ inside the top (queue 2's head data, +2.0 ps). The script passed on its own chec
 physical report passed at every level (bank 52.8%, pack 57.6%, top 33.2% utilization), and the scan shift
 printed SCAN PASS. ``make signoff`` then ended with Error 1 in ``signoff-summary``, on the top's SIGNOFF FAIL.
 
-What did not run
-----------------
+Flat timing of top-20
+---------------------
 
-``runs/sau_final_top19.png`` shows top-19's final database, drawn by ``flow/lib/picture.tcl`` with
-``FLOW_PICTURE_STAGE=final`` from the release build.
+``make flat-timing`` on top-20 with bank-20 and pack-17 expanded (signoff's netlists and parasitics, budget
+version 2), then ``make physical`` and ``make scan-shift`` on the same databases:
 
-``make view-timing``, ``make handoff`` and the top's ``signoff --release`` have not run on the release build.
-Release 1.0 is not made.
+============ ============== ============ ==============================================================
+Session      Setup WNS      Hold WNS     Banks' port groups
+============ ============== ============ ==============================================================
+func, SS     +2.1 ps        +0.8 ps      L2 inputs +40.2 (u_bank3) to +72.4 ps (u_bank0) for setup
+func, FF     +283.9 ps      +2.0 ps      L2 inputs +6.0 (u_bank1) to +11.6 ps (u_bank3) for hold
+shift, SS    +5,306.7 ps    +0.8 ps
+shift, FF    +5,616.0 ps    +2.0 ps
+============ ============== ============ ==============================================================
+
+Every port group of every bank and of the pack is non-negative in every session, no pin of any group is below
+zero, and the script passed on its own checks (320, 398, 282 and 340 s, 2.7 GB at most). The worst hold at SS,
++0.8 ps, is ``scan_in[0]`` into ``ret_data[84]``'s scan pin, inside the top, whose clock the clock ECO delayed;
+top-19's worst hold at SS had been +14.1 ps. The L2 inputs' setup at SS fell from +45.0 to +40.2 ps at
+``u_bank3`` against top-19, since the swaps moved the top's mean clock arrival, which the port budgets follow,
+by 5.2 ps.
+
+The physical report passed at every level (bank 52.8%, pack 57.6%, top 33.2% utilization; SLVT 0%; channels
+and keep-out as in the floorplan), and so did the IR shares (top 1.53% VDD and 1.43% VSS, top plus bank 2.38%
+against 3%). The scan shift printed SCAN PASS: a marker, 0011 and random patterns of 2,443 bits through all 18
+chains (17 of 2,379, one of 2,362), on the final netlists of every level.
+
+The top's release run, views against flat timing, and the hand-off
+-------------------------------------------------------------------
+
+``signoff run signoff/sau.toml --release -j 8 --out build/signoff_release/sau`` ran alone on top-20 after the
+ordinary run (about 61 minutes) and gives **SIGNOFF PASS sau: 30 passed**, not applicable: frozen, antenna,
+rebuilt, faults. The one more check that it passes is ``record``: its 19 figures were measured again within
+their tolerance. With the partitions' release runs, ``--release`` passes at every level.
+
+``make view-timing`` on top-20 (commit ff3c344) compares the top's slack at the partitions' pins through their
+views, as the top's sign-off reads them, with flat timing. For setup at SS the views read the banks' L2 inputs
+25.2 to 32.6 ps better than flat timing, the crossbar inputs 64.4 to 73.7 ps better, the other inputs up to
+101.1 ps better (``u_bank0``), and the pack's inputs 42.3 ps better; outputs agree within 1.6 to 7.9 ps. For hold
+at FF the views read the L2 inputs 11.1 to 11.4 ps better, and the other inputs of ``u_pack``, ``u_bank0``,
+``u_bank2`` and ``u_bank3`` 23.8, 12.8, 6.0 and 3.1 ps worse. The cause is in the views' input checks (next
+section); flat timing is the reference, and it passes at every pin.
+
+``make handoff HANDOFF_RUN_sau_bank=bank-20 HANDOFF_RUN_sau_pack=pack-17 HANDOFF_RUN_sau=top-20`` on a clean
+checkout of ff3c344 wrote 32 views in 175 s (**HANDOFF PASS**), and ``scripts/handoff_compare.py`` found the
+partitions' abstracts, layouts and timing views and the top's constraints to be the 13 files that the top's
+sign-off read (**COMPARE PASS**). ``runs/handoff_manifest_release.tsv`` is a copy of the manifest that
+``scripts/handoff.py`` wrote; the GDS, netlists and SPEF stay in the build folder.
+
+Pictures and stage times
+------------------------
+
+``runs/sau_final.png``, ``runs/sau_bank_final.png`` and ``runs/sau_pack_final.png`` show top-20's, bank-20's
+and pack-17's final databases, and ``runs/sau_final_top19.png`` top-19's, all drawn by ``flow/lib/picture.tcl``
+from the release build.
 
 Stage times are in ``runs/stage_times.csv``: commit febc8f1 for every stage up to the top's detailed route,
-47bf6b2 for the top's ECO rounds, final stage, GDS and sign-off. They add up to 7.5 h, the partitions' and the
-top's sign-off included. The top's two ECO rounds took 4,575 s and 4,902 s. One ``make signoff`` on this machine
-takes about 7 h of wall time, over the six hours aimed at.
+47bf6b2 for the top's ECO rounds and top-19's final stage, GDS and sign-off, and ff3c344 for the clock ECO and
+top-20's final stage, GDS and sign-off. Without top-19's final stage, GDS and sign-off, one pass through every
+stage adds up to about 7.9 h of stage time, the partitions' and the top's sign-off included, over the six hours
+aimed at; the top's two ECO rounds (4,575 s and 4,902 s) and its sign-off (3,452 s) are the largest. Flat timing
+took 22 minutes more.
+
+A rebuild of ff3c344 from a clean clone with an empty build folder (``make -j2 signoff``) was started at the end
+of this work; it has not finished.
 
 Partition views against flat timing
 -----------------------------------

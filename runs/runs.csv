@@ -96,3 +96,5 @@ top-19,sau,grt,,,,-10.5,-127.7,-10.5,1.0,0,,release_1_0.rst,14
 top-19,sau,route,,,,-31.9,,-10.5,1.5,,0,release_1_0.rst,14
 top-19,sau,eco_first,,,,-49.5,-1337.3,-10.5,-10.4,,0,release_1_0.rst,14
 top-19,sau,final,,,,2.0,0.0,-10.5,5.1,,0,release_1_0.rst,14
+top-20,sau,clock_eco,,,,2.1,0.0,-10.5,1.6,,0,release_1_0.rst,14
+top-20,sau,final,,,,2.1,0.0,-10.5,2.3,,0,release_1_0.rst,14

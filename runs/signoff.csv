@@ -9,10 +9,10 @@ sau,core_area_um2,85435.2
 sau,die_area_um2,86756.7
 sau,excepted_endpoints,0
 sau,exceptions,2
-sau,hold_slack_ns,0.005104
+sau,hold_slack_ns,0.000835
 sau,period_ns,1.176
-sau,power_mw,188.445
-sau,setup_slack_ns,0.002031
+sau,power_mw,188.438
+sau,setup_slack_ns,0.002105
 sau,synth_cells,46818
 sau,timed_endpoints,63162
 sau,wire_length_um,789990

@@ -41,3 +41,7 @@ sau,eco_second,4902,14,47bf6b2
 sau,final,152,14,47bf6b2
 sau,gds,23,1,47bf6b2
 sau,signoff,3584,8,47bf6b2
+sau,clock_eco,1357,14,ff3c344
+sau,final,133,14,ff3c344
+sau,gds,21,1,ff3c344
+sau,signoff,3452,8,ff3c344
