@@ -101,7 +101,8 @@ Fill response         ``rsp_id``,             Sent by the L2, with the whole lin
 
 ``req_addr`` is the line address, byte address bits 31:5. The fill ID is the number of the hazard-table entry
 that waits for the line, so a link has at most 16 fills outstanding, each with its own ID. Return the four bits
-unchanged in ``l2_B_rsp_id``. A response whose ID names no waiting entry is dropped, and ``l2_B_rsp_ready``
+unchanged in ``l2_B_rsp_id``. Send exactly one fill response for each fill request. Any other response is
+forbidden, and the bank drops one whose ID names an entry that is not waiting for a fill. ``l2_B_rsp_ready``
 stays high for it.
 
 Order

@@ -222,9 +222,10 @@ that keeps ``xb_ready`` high accepts one operation a cycle.
 The bank must accept every operation that arrives under a grant, whatever it is, and it drops an unused code.
 The top sends a FLUSH to all four banks, each of which reports ``rt_flush`` once.
 
-The bank drives ``xb_ready`` low from the first edge at which its ``rst_n`` is low, and the top clears its copy
-at the same edge, so the two never disagree. An operation transferred at that first edge is dropped by both
-sides, because the top clears its queues at the same edge and the bank clears its input stage at the next.
+The bank drives ``xb_ready``, ``rt_valid``, ``rt_flush``, ``l2_req_valid`` and ``l2_rsp_ready`` low from the first
+edge at which its ``rst_n`` is low. The top clears its copy of ``xb_ready`` at the same edge, so the two never
+disagree. An operation transferred at that first edge is dropped by both sides, because the top clears its queues at
+the same edge and the bank clears its input stage at the next.
 
 Every bank output is driven by a register that drives nothing else but the output's inverter or buffer. Where
 the bank's own logic reads the same value (``xb_ready``, ``l2_req_valid`` and ``l2_rsp_ready``), it reads a
@@ -258,5 +259,7 @@ Port                    Dir   Bits         Description
 
 The pack has no backpressure. A group present on ``pk_in_*`` in cycle ``t`` is present on ``pk_out_*`` in cycle
 ``t+4``, and the top sends a group only when it has room for the result. A lane whose ``pk_out_lane_valid`` bit is
-clear has all 128 data bits zero. A group with a reserved format gives zero data in every lane. The pack registers
-``rst_n`` once, so it ignores ``pk_in_*`` at an edge at which its ``rst_n`` is low and at the edge after it.
+clear has all 128 data bits zero. A group with a reserved format gives zero data in every lane, with
+``pk_out_lane_valid`` equal to the group's ``pk_in_lane_valid``. The pack registers ``rst_n`` once, so it ignores
+``pk_in_*`` at an edge at which its ``rst_n`` is low and at the edge after it. ``pk_out_valid`` is low from the
+second edge at which its ``rst_n`` is low, and the groups still inside the pack are lost.

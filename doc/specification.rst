@@ -171,8 +171,9 @@ The bank lowers ``xb_ready`` while the free table entries, or the free store-dat
 operations that can still arrive. Replays have priority over new operations at the macro reads, so a full table
 always drains.
 
-Fills return in any order. A response whose ``rsp_id`` names an entry that is not waiting for a fill is dropped,
-and ``l2_rsp_ready`` stays high for it.
+Fills return in any order. The L2 sends exactly one fill response for each fill request, and any other response
+is forbidden. The bank drops one whose ID names an entry that is not waiting for a fill, and ``l2_rsp_ready`` stays
+high for it.
 
 Atomic units
 ~~~~~~~~~~~~
@@ -221,23 +222,25 @@ An integer atomic that hits therefore takes 10 cycles and a float atomic 12, aga
 Throughput
 ----------
 
-================================================ ======== ===============================================
-Target                                           Limit    What sets it
-================================================ ======== ===============================================
-8-lane stores to distinct lines                  2 cycles ``LANES`` texels a cycle through the pack, one
-                                                          line write per bank per cycle
-Independent atomics                              4 a cycle eight lanes a cycle into the crossbar, one
-                                                          atomic per bank per cycle
-Same-address integer atomics                     1 a cycle the one-cycle ALU forward
-Same-address float atomics                       1 in 3   the three-stage float unit
-Atomic latency, hit, no contention               14       the pipeline above
-================================================ ======== ===============================================
+================================== ================================= ==========================================
+Target                             Limit                             What sets it
+================================== ================================= ==========================================
+8-lane stores to distinct lines    2 cycles                          ``LANES`` texels a cycle through the pack,
+                                                                     one line write per bank per cycle
+Independent atomics                4 a cycle, on lines that hit, for eight lanes a cycle into the crossbar, one
+                                   any mix of the 13 atomic codes    atomic per bank per cycle
+Same-address integer atomics       1 a cycle                         the one-cycle ALU forward
+Same-address float atomics         1 in 3                            the three-stage float unit
+Atomic latency, hit, no contention 14                                the pipeline above
+================================== ================================= ==========================================
 
 The testbench's workload run measures each figure in steady state, from request 32 to request 32+N of a
 back-to-back stream with N of at least 128. Stores are counted at acceptance and atomics at return. The store and
 independent-atomic streams include image rows and image columns, at a power-of-two pitch and at widths of 1,280,
 1,920, 2,560 and 3,840 texels. An atomic row stream puts its lanes on distinct lines (x a multiple of 8). The
-latency is the worst count from the accepting edge to ``ret_valid`` over integer and float atomics that hit alone.
+independent-atomic stream repeats a working set of rows and eight-row column segments that stays in the banks.
+The latency is the worst count from the accepting edge to ``ret_valid`` over integer and float atomics that hit
+alone.
 
 Memories
 --------
