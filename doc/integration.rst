@@ -302,9 +302,11 @@ Maximum (setup)                 ``shift`` 4,500 ps     4,500 ps
 Minimum (hold)                  ``shift`` 0 ps         -30 ps
 =============================== ========= ============ ============
 
-The flow and sign-off read version 2. Time a bank with the version that it was built on. Bank-20, which top-20
-was signed off with, was built on version 2 (``SIGNOFF PASS sau_bank``, setup +16.7 ps at SS and hold +1.9 ps
-in both modes). Bank-16, which top-18 was signed off with, was built on version 1.
+The flow and sign-off read version 2, and the bank's sign-off configuration holds the link's control inputs to
+version 2's window in both modes, so a bank constrained with version 1 fails sign-off's ``sdc`` check. Time a bank
+with the version that it was built on. Bank-20, which top-20 was signed off with, was built on version 2
+(``SIGNOFF PASS sau_bank``, setup +16.7 ps at SS and hold +1.9 ps in both modes). Bank-16, which top-18 was
+signed off with, was built on version 1.
 
 Known limits
 ------------

@@ -25,7 +25,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"
 
-# Port budgets, version 1, derived in the floorplan document from the longest top routes
+# Port budgets, version 2, derived in the floorplan document
 [[timing.port]]
 name = ["xb_*", "rst_n"]
 modes = ["func"]
@@ -41,6 +41,18 @@ input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Link control inputs, rebudgeted in version 2
+# These entries stand ahead of "l2_*" and "*", because the first entry that matches a port binds it.
+[[timing.port]]
+name = ["l2_req_ready", "l2_rsp_valid", "l2_rsp_id"]
+modes = ["func"]
+input_ns = [-0.03, 0.72]
+
+[[timing.port]]
+name = ["l2_req_ready", "l2_rsp_valid", "l2_rsp_id"]
+modes = ["shift"]
+input_ns = [-0.03, 4.5]
 
 [[timing.port]]
 name = "l2_*"
