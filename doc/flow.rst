@@ -212,7 +212,9 @@ Target                         What it checks
                                (``scripts/report_physical.tcl``, ``scripts/ir_share.py``)
 ``make flat-timing``           The top with every partition expanded, each level's final netlist and extracted
                                parasitics, in ``func`` and ``shift`` at SS and FF, with the slack at every port of
-                               the four banks and the pack (``scripts/flat_timing.tcl``)
+                               the four banks and the pack (``scripts/flat_timing.tcl``). A session fails when its
+                               setup or hold WNS, or the worst slack through any partition's pin group, is below
+                               zero
 ``make view-timing``           The top's slack at the partitions' pins through their timing views, as the top's
                                ``signoff`` reads them, beside flat timing's, group by group, setup at SS and hold
                                at FF in ``func``. A report, not a check, and it fails only on a missing input
@@ -225,7 +227,10 @@ Target                         What it checks
                                partitions' views are those that the top's ``signoff`` run read
                                (``scripts/handoff.py``, ``scripts/handoff_compare.py``)
 ``make physical-catches``      The physical checks on each bad database and IR file in ``tests/cases/``
-``make flat-timing-catches``   Flat timing on each bad parasitics file and on a netlist with a shorted bank output
+``make flat-timing-catches``   Flat timing on each bad parasitics file, on a netlist with a shorted bank output,
+                               and on top constraints whose L2 input budget is one period late, which must fail on
+                               the setup slack of ``u_bank0``'s L2 inputs. With ``FLAT_SOURCE=placed`` the cases
+                               run on the placed levels' netlists and estimated parasitics
 ``make scan-shift-catches``    The scan shift simulation on a netlist with a broken and a crossed chain
 ``make clock-report-catches``  The clock report on a bank without a tree, with a stopped clock and with no input
 ``make handoff-catches``       The hand-off check on an empty, a missing, a truncated, a mislabelled and a changed

@@ -316,7 +316,7 @@ foreach key [array names ::clock_arrival::chosen] {
 }
 progress "read $sdc; budgets from $budget_reference"
 
-# Time the design
+# Time the design, and fail a check whose WNS is below zero
 proc slack_text {value} {
   if {$value eq "" || $value eq "INF" || abs($value) > 1e20} { return "-" }
   return [format %.1f $value]
@@ -337,6 +337,8 @@ foreach {check side} {setup max hold min} {
   set failing [sta::endpoint_violation_count $side]
   if {[slack_text $worst] eq "-"} {
     fail "no constrained $check path"
+  } elseif {$worst < 0} {
+    fail "$check WNS is [slack_text $worst] ps in $mode at $corner, below zero (TNS [format %.1f $total] ps)"
   }
   puts $summary [format "%-8s %12s %14.1f %10d" $check [slack_text $worst] $total $failing]
   progress "$check: WNS [slack_text $worst] ps, TNS [format %.1f $total] ps, $failing failing endpoints"
@@ -493,7 +495,7 @@ foreach key [lsort [dict keys $groups]] {
     fail "no $group $direction pin of $instance is timed"
   }
 
-  # Match path search to the loads, and the credited search to the plain one
+  # Match path search to the loads and the credited search to the plain one, and fail a group below zero
   foreach {side check} {max setup min hold} {
     set loads [dict get $bound $side]
     set plain [searched_slack $pins $side]
@@ -505,6 +507,9 @@ foreach key [lsort [dict keys $groups]] {
     }
     if {$credited eq "" || ($plain ne "" && $credited < $plain - 0.1)} {
       fail "$where is [slack_text $credited] ps with CRPR, below the [slack_text $plain] ps without"
+    }
+    if {$credited ne "" && $credited < 0} {
+      fail "$where is [slack_text $credited] ps in $mode at $corner, below zero"
     }
   }
   puts $table [format "%-8s %-7s %-4s %5d %5d %9s %9s %8d %8d" $instance $group $direction [llength $pins] $timed \
