@@ -375,7 +375,7 @@ signoff-summary:
 
 # Targets of the other parts of the project (test, model, bench) go below this line
 
-# Continuous integration: benches and mutants at every level, the bank through global placement, early checks
+# Continuous integration: benches, coverage and mutants at every level, the bank through global placement, early checks
 .PHONY: ci model
 ci:
 	bash scripts/ci.sh

@@ -693,3 +693,44 @@ leaves the patterns to the Verilator run, because Icarus evaluates the functiona
 took 5 minutes on an idle machine and 8 to 9 minutes under layout load, and the whole run can take up to an
 hour. On the placed netlists, a four-state run gave the table above with no unknown ``scan_out``. On the
 broken netlist it reports the cut chain as ``scan: FAIL chain 3: scan_out is unknown after 2368 zeros``.
+
+Continuous integration
+----------------------
+
+``make ci`` runs ``scripts/ci.sh`` on every landing. It checks the lock first and then runs six chains side by
+side on about 14 threads. A chain stops at its first failed step, and CI fails if any step failed. Each step's
+log is kept in ``build/ci/``.
+
+======================= =================================================================================
+Chain                   Steps
+======================= =================================================================================
+Model                   The reference model's self-tests, then the four-state reset simulation
+                        (``tests/xprop/``)
+Bank and pack           Sign-off's ``design``, ``bench``, ``mutants`` and ``coverage`` checks of
+                        ``sau_bank`` and then of ``sau_pack``, each with ``-j 3``
+Top                     The same checks of ``sau`` with ``-j 4``
+Bank flow               The bank through global placement with its constraint gate and floorplan check
+                        (``make ci-flow``), both checks' bad inputs (``make ci-catches``), and sign-off's
+                        early checks on the placed bank
+Pack and top synthesis  Synthesis of ``sau_pack`` and of ``sau``, each followed by sign-off's early checks
+                        on its netlist
+======================= =================================================================================
+
+The coverage check holds each level's benches to 90% of the RTL's lines and of its branches over all runs
+together, so a change that lowers either figure below 90% fails CI. The function steps gave these times and
+figures with ``-j 3`` for the partitions and ``-j 4`` for the top, on a machine that was running a layout build
+beside them:
+
+============ ========= ============ ================= ========================
+Level        With      Without      Lines             Branches
+             coverage  coverage
+============ ========= ============ ================= ========================
+``sau_bank`` 89 s      75 s         100% (508)        100% (298)
+``sau_pack`` 111 s     80 s         100% (240)        100% (1,317)
+``sau``      678 s     608 s        99.91% (1,164 of  99.89% (1,749 of 1,751)
+                                    1,165)
+============ ========= ============ ================= ========================
+
+The coverage check builds its own instrumented model and repeats every run of the bench, in the same job slots
+as the bench and mutant checks, so each step takes 15 to 70 s longer. The chains run side by side, so CI grows
+by no more than its longest chain does, at most about the 70 s of the top's step.

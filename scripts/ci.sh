@@ -46,11 +46,11 @@ step_lock() { step lock signoff lock; }
 step_model() { step model python3 -m unittest model.test_model; }
 step_xprop() { step xprop make -C tests/xprop xprop; }
 
-# Testbenches and mutants of one level
+# Testbenches, coverage and mutants of one level
 function_step() {
   local level=$1 jobs=$2
   step "function-$level" signoff_step "$out/function-$level.out" "signoff/$level.toml" \
-    --only lock,design,bench,mutants --out "build/signoff/ci-$level" -j "$jobs"
+    --only lock,design,bench,mutants,coverage --out "build/signoff/ci-$level" -j "$jobs"
 }
 step_function_bank() { function_step sau_bank 3; }
 step_function_pack() { function_step sau_pack 3; }
