@@ -45,6 +45,7 @@
       "+test=hazards",
       "+test=table",
       "+test=rate",
+      "+test=streams",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

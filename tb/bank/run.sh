@@ -25,6 +25,7 @@ runs=(
   "+test=hazards"
   "+test=table"
   "+test=rate"
+  "+test=streams"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"

@@ -1721,6 +1721,108 @@ module sau_bank_tb;
                      (count - 1) * cycles_each + 1));
   endtask
 
+  // Atomic streams that mix codes or start from a miss, with fills of four cycles
+  task automatic test_streams();
+    logic [26:0] lines [$];
+    logic [26:0] cold;
+    int first;
+    logic [3:0] op;
+
+    set_link(100, 2, 10, 0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      lines.push_back(make_line(18'h0_E000 + 18'(k), 7'(5 * k + 1), 2'(k)));
+    end
+    warm_lines(lines);
+    set_link(100, 4, 4, 0);
+
+    // Independent atomics, two integer codes and then two float codes, as each bank receives them at the top
+    first = op_tags;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      op = (k % 4 < 2) ? 4'(3 + k / 2 % 10) : OP_FADD + 4'(k / 4 % 3);
+      send(atomic_op(op, lines[k % 16], k / 16 * 2 + k % 2, (k % 4 < 2) ? integer_operand(sequence_state)
+                                                                          : float_operand(sequence_state),
+                     next_random(sequence_state)));
+    end
+    wait_idle("independent atomics of mixed codes");
+    check_rate("independent atomics of mixed codes", first, 64, 1);
+
+    // One word of an absent line, integer codes IADD to XCHG
+    cold = make_line(18'h0_E100, 7'd40, 2'd2);
+    first = op_tags;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      send_atomic(4'(3 + k % 9), cold, 3, integer_operand(sequence_state));
+    end
+    wait_idle("same-word integer atomics from a miss");
+    check_results("same-word integer atomics from a miss", first, op_tags, 1000);
+
+    // A resident word whose line is evicted by a line write to its index in mid-stream
+    first = op_tags;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      if (k == 16) begin
+        send_write(make_line(18'h0_E101, 7'd40, 2'd2), random_line(sequence_state), 32'h0000_00F0);
+        first = op_tags;
+      end
+      send_atomic(4'(3 + k % 9), cold, 3, integer_operand(sequence_state));
+    end
+    wait_idle("same-word integer atomics after a line write on the index");
+    check_results("same-word integer atomics after a line write on the index", first, op_tags, 1000);
+
+    // The eight words of an absent line in turn
+    cold = make_line(18'h0_E102, 7'd60, 2'd1);
+    first = op_tags;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      send_atomic(4'(3 + k % 9), cold, k % 8, integer_operand(sequence_state));
+    end
+    wait_idle("integer atomics on the words of a line from a miss");
+    check_results("integer atomics on the words of a line from a miss", first, op_tags, 1000);
+
+    // One word of an absent line, FADD, FMIN and FMAX
+    cold = make_line(18'h0_E103, 7'd80, 2'd3);
+    first = op_tags;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++) begin
+      send_atomic(OP_FADD + 4'(k % 3), cold, 5, float_operand(sequence_state));
+    end
+    wait_idle("same-word float atomics from a miss");
+    check_results("same-word float atomics from a miss", first, op_tags, 3000);
+    flush_and_compare("streams");
+  endtask
+
+  // Results from the first to the last of a stream, at most the limit in thousandths of a cycle apart on average.
+  // Only atomics count, and the stream's first result already follows any fill.
+  task automatic check_results(string what, int first, int last, int limit);
+    longint earliest;
+    longint latest;
+    int count;
+    int figure;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (int tag = first; tag < last; tag++) begin
+      if (!return_cycle.exists(tag))
+        continue;
+      if (count == 0 || return_cycle[tag] < earliest)
+        earliest = return_cycle[tag];
+      if (count == 0 || return_cycle[tag] > latest)
+        latest = return_cycle[tag];
+      count++;
+    end
+    if (count < 2) begin
+      fail($sformatf("%s: %0d results to measure", what, count));
+      return;
+    end
+    figure = int'(1000.0 * real'(latest - earliest) / real'(count - 1));
+    $display("%s: %0d results in %0d cycles, %0d.%03d cycles a result, limit %0d.%03d", what, count,
+             latest - earliest + 1, figure / 1000, figure % 1000, limit / 1000, limit % 1000);
+    if (figure > limit)
+      fail($sformatf("%s: %0d.%03d cycles a result, limit %0d.%03d", what, figure / 1000, figure % 1000,
+                     limit / 1000, limit % 1000));
+  endtask
+
   // Random traffic over few indices, with FLUSH and random link behaviour
   task automatic test_random();
     logic [26:0] lines [$];
@@ -1908,6 +2010,7 @@ module sau_bank_tb;
       "hazards": test_hazards();
       "table": test_table();
       "rate": test_rate();
+      "streams": test_streams();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
