@@ -72,7 +72,9 @@ File             Bits   Contents
 
 Besides requests, ``requests.hex`` holds events that the testbench applies in order: a reset (after the unit
 is idle, or while fills are outstanding), a wait until the unit is idle, a stall of the return port or of some
-L2 links for a number of cycles, a hold of every fill response, and new settings for the drivers. Inactive
+L2 links for a number of cycles, a hold of every fill response, new settings for the drivers, and a check of a
+finished measurement window. A check carries its limit in thousandths and its label as text in the
+``req_data`` field. Inactive
 lanes carry random addresses and data. Every run ends with a FLUSH.
 
 Testbench
@@ -124,6 +126,8 @@ Acceptance deadline                    A request whose stimulus entry carries a 
                                        many cycles of being presented
 Throughput limits                      In a run that sets the limits knob, every figure of the specification's
                                        Throughput section meets its limit
+Window checks                          The figure of each window that a check entry names, rounded to
+                                       thousandths, meets the entry's limit
 ====================================== ==========================================================================
 
 Runs
@@ -195,9 +199,11 @@ seed 1.
      - The sustained workload below
      - DR-7, R2-5
    * - ``+test=rates``
-     - 3,100
+     - 26,200
      - The workload's streams on another draw, with every limit binding, then 24 atomic lanes waiting on one absent
-       line of bank 3 while stores to the other banks must each be accepted within 16 cycles
+       line of bank 3 while stores to the other banks must each be accepted within 16 cycles, then the checked
+       windows of column stores, mixed independent atomics and same-word atomics after a miss (see Checked
+       windows)
      -
    * - ``+test=skid``
      - 12,900
@@ -288,13 +294,47 @@ RGB10A2_UNORM and R11G11B10_FLOAT texels, and columns of 128 rows at widths of 1
 texels and at a pitch of 4 KB. A column store is limited by its most loaded bank, and no column at those
 widths spreads evenly (see the Bank selection section). The generator therefore picks columns whose banks
 receive 31 to 33 of the 128 lines, such that every bank receives 256 of the window's 1,024 line writes. It
-prints the split when it writes the run. With the most uneven columns (25 to 38 lines in one bank) the unit
-measured 2.07 cycles a store, as the specification's table predicts.
+prints the split when it writes the run. The most uneven columns are measured on their own in the rates run
+(see Checked windows).
 
 The independent-atomic stream repeats a working set of 32 requests that stays resident: 16 columns at the same
 widths and at a 4 KB pitch, and 16 rows with lanes 8 texels apart, every lane on its own line, each bank
-receiving 64 lanes. Before the stream, a store to every word makes the lines hit. It uses the eight integer
-operations, because a FADD in the same bank would make integer results wait for the reservation register.
+receiving 64 lanes. Before the stream, a store to every word makes the lines hit. Its requests take an integer
+code (the eight codes from IADD to CMPXCHG other than SMAX and UMIN) and a float code (FADD, FMIN, FMAX) in
+turn, so that every bank receives both kinds in the window. The generator prints how many lanes of each kind
+every bank receives.
+
+Checked windows
+~~~~~~~~~~~~~~~
+
+After the workload's streams, the rates run measures further windows of 128 requests, from request 32 to request
+160 of a stream of 168 sent back to back, with ``ret_ready`` and every ``l2_B_req_ready`` high. Each window is
+followed by a check entry that holds it to its own limit and prints the figure with its limit on a line that
+begins with ``sau_tb: measured``. A miss fails the run but does not stop it, so that every later window is still
+measured.
+
+Column stores use an R32 surface at base 0 that is 4,096 texels wide and high, with a pitch of a line per 8
+texels of the width, and a FLUSH before each column. Request ``k`` stores lanes ``i`` at ``(x, 8k + i)``, so the
+window writes rows 264 to 1,287. One column is at ``x`` = 1,536 at a width of 2,560, where every bank receives
+256 of the window's 1,024 line writes. For each width of 1,280, 1,920, 2,560 and 3,840 texels, the generator
+counts with the model's bank hash the line writes that every bank receives in the window, for each line-aligned
+``x`` below the width. It sorts the distinct load profiles (the sorted counts) by the most loaded bank, and then
+by the difference between the most and the least loaded bank, and takes the lowest ``x`` of each of the three
+first profiles. At a width of 2,560 only two uneven profiles exist. A column's limit is ``m/128`` cycles a
+store for a most loaded bank of ``m`` line writes, rounded up to thousandths, but at least 2.000 and at most
+2.070.
+
+The mixed independent atomics use an R32 surface at a base of 256 KB with a pitch of 512 lines. Sixty-four OR
+requests with a zero operand make 512 lines of row 0 resident, and request ``k`` then puts lane ``i`` at
+``x = (64k + 8i) mod 4096``, two lanes in every bank. The three streams alternate integer and float codes, take
+a float code in every fourth request, and draw each request's code from all 13. Each is held to 4.0 atomics a
+cycle.
+
+The same-word streams use one word of the same surface, after a FLUSH, with every fill answered after a fixed
+latency. Request ``k`` uses lane ``k mod 8``, or all eight lanes, and integer codes from IADD to XCHG in turn,
+at fill latencies of 1, 21 and 41 cycles. A stream of FADD, FMIN and FMAX at a latency of 21 is held to 0.333
+atomics a cycle, the integer streams to 1.0. A last integer stream starts on a resident word, and its request 16
+is a single-lane store to the row below, 16 KB away on the same bank and index, which evicts the word's line.
 
 Running
 -------
@@ -321,20 +361,47 @@ The last full run gave the figures below.
 Figure            Measured  Limit
 ================= ========= ==========
 store_cycles      2.000     2.0 max
-atomic_rate       4.000     4.0 min
+atomic_rate       2.723     4.0 min
 same_int_rate     1.000     1.0 min
 same_float_rate   0.333     0.333 min
 atomic_latency    12        14 max
 ================= ========= ==========
 
-Every integer probe took 10 cycles and every float probe 12, as in the specification's Latency table. All eleven
-runs pass, with seeds 1 to 5 as well. Before the rates run was added, 60 further random runs (30 stimulus seeds)
-and 20 runs with resets at random points also passed. They were run from ``build/`` and are not committed. While
+Every integer probe took 10 cycles and every float probe 12, as in the specification's Latency table. Every run
+but the rates run passes. The rates run fails its atomic_rate (2.695) and 20 of its 23 checked windows, as the
+table below gives. Before the checked windows were added, the runs also passed with seeds 1 to 5, and 60 further
+random runs (30 stimulus seeds) and 20 runs with resets at random points passed. They were run from ``build/`` and are not committed. While
 the top was being changed, one version measured 2.016 for store_cycles, with two column stores that stalled the
 request port for a cycle each. The figure is sensitive to the depth of the bank queues, so watch it after every
 change there.
 
-The rates run's streams come from generator seed 21 and give the figures above. With seeds 22 and 24 the same
+================================================================ ========== ======= =====
+Checked window                                                   Measured   Limit   Miss
+================================================================ ========== ======= =====
+Column, width 2,560, ``x`` 1,536, 256 in every bank              2.117      2.000   yes
+Column, width 1,280, ``x`` 1,024, most loaded bank 262           2.078      2.047   yes
+Column, width 1,280, ``x`` 512, 261                              2.063      2.040   yes
+Column, width 1,280, ``x`` 768, 261                              2.055      2.040   yes
+Column, width 1,920, ``x`` 1,536, 265                            2.070      2.070   no
+Column, width 1,920, ``x`` 256, 264                              2.078      2.063   yes
+Column, width 1,920, ``x`` 0, 264                                2.063      2.063   no
+Column, width 2,560, ``x`` 1,024, 260                            2.094      2.032   yes
+Column, width 2,560, ``x`` 0, 259                                2.063      2.024   yes
+Column, width 3,840, ``x`` 768, 265                              2.102      2.070   yes
+Column, width 3,840, ``x`` 0, 264                                2.055      2.063   no
+Column, width 3,840, ``x`` 2,048, 264                            2.102      2.063   yes
+Independent atomics, integer and float codes in turn             2.667      4.000   yes
+Independent atomics, a float code in every fourth request        3.200      4.000   yes
+Independent atomics, codes drawn from all 13                     3.368      4.000   yes
+Same word from a miss, one lane, fill 1, 21 or 41                0.500      1.000   yes
+Same word from a miss, eight lanes, fill 1, 21 or 41             0.500      1.000   yes
+Same word from a miss, FADD, FMIN and FMAX, fill 21              0.250      0.333   yes
+Same word after a line write on its index                        0.500      1.000   yes
+================================================================ ========== ======= =====
+
+Columns are given in cycles a store, and atomics in atomics a cycle.
+
+The rates run's streams come from generator seed 21 and give the figures above, except atomic_rate. With seeds 22 and 24 the same
 streams measured 2.008 for store_cycles (257 cycles), because one store was held at the request port for a
 cycle while every bank's ``xb_ready`` stayed high, and a variant with rows in place of the columns measured the
 same on seed 22. The limit of 2.0 is therefore met with no margin, and the rates run fails on any change that costs a cycle
@@ -484,7 +551,7 @@ Stalls                      A test that needs ``xb_ready`` to fall, or to stay h
 Runs
 ~~~~
 
-``tb/bank/run.sh`` builds the bench with Verilator into ``build/tb_units/bank/`` and runs the eleven runs of
+``tb/bank/run.sh`` builds the bench with Verilator into ``build/tb_units/bank/`` and runs the twelve runs of
 the sign-off bench list, from random register contents. Give it plusargs to run one of them alone.
 
 ================================ ==================================================================================
@@ -502,6 +569,7 @@ Plusargs                         What it covers
 ``+test=table``                  Misses one at a time with fills held, 24 slow misses, 24 operations on one index,
                                  line writes behind a miss, column line writes behind 14 slow misses, mixed misses
 ``+test=rate``                   Rates and latencies of hits, after both store-data slots were used
+``+test=streams``                Atomic streams with fills of 4 cycles, each held to a rate (see below)
 ``+test=random +seed=1`` to      Random traffic over 20 lines with FLUSH, the unused code and four link behaviours
 ``+test=random +seed=4``
 ================================ ==================================================================================
@@ -549,12 +617,30 @@ leave a skid entry valid.
 Results
 ~~~~~~~
 
-All eleven runs pass. The rate run accepted 64 independent integer atomics in 64 cycles, 32 same-word integer
+Every run but the streams run passes. The rate run accepted 64 independent integer atomics in 64 cycles, 32 same-word integer
 atomics in 32, 48 line writes in 48 and 32 independent float atomics in 32, and returned 25 same-word float
 atomics in 73 cycles against a limit of 73. Every run prints a ``port:`` line with its transfers, the
 operations that arrived after ``xb_ready`` fell, the edges at which an operation was held without a grant, and
 the operations dropped at a reset. The vectors run had 3,116 arrivals after ``xb_ready`` fell, each random run
 about 1,600, and the reset run 1.
+
+The streams run warms 16 lines and then sends, with every fill answered after 4 cycles and an operation
+presented under every grant, the streams of the table. Independent atomics are counted at acceptance, as in the
+rate run. Same-word streams are counted from their first result, which follows the fill, to their last. The
+line-write stream is a resident word whose 17th operation is a line write to another line of its index, and it
+is counted from the first result after the write. On the present RTL the run fails all five.
+
+===================================================== =============== ========== ==============
+Stream                                                Measured        Limit      Counted at
+===================================================== =============== ========== ==============
+64 independent atomics, two integer then two float    92 cycles       64 cycles  acceptance
+64 integer atomics on one word of an absent line      2.000           1.000      results
+48 integer atomics after a line write on the index    2.000           1.000      results
+64 integer atomics, eight words of an absent line     2.000           1.000      results
+32 FADD, FMIN and FMAX on one word of an absent line  3.742           3.000      results
+===================================================== =============== ========== ==============
+
+Same-word figures are in cycles a result.
 
 The sign-off tool's checks of the bank (``signoff run signoff/sau_bank.toml --only bench,mutants,coverage``, on
 the testbench of commit 4522032) passed the bench, reached 100% of lines (508) and of branches (298), and caught 29

@@ -1,5 +1,6 @@
 # Directed and random runs of the top-level testbench
 
+import math
 from fractions import Fraction
 
 from model import atomics as ops
@@ -7,8 +8,9 @@ from model import binary32 as b32
 from model import convert
 from model.stimulus import (
     BACK_TO_BACK, Builder, KNOB_FILL_MAX, KNOB_FILL_MIN, KNOB_GAP_MAX, KNOB_GAP_PCT, KNOB_L2_READY_PCT,
-    KNOB_FILL_NEWEST, KNOB_RET_READY_PCT, KNOB_RSP_IDLE_PCT, KNOB_WATCHDOG, PROBE, STREAM_ATOMIC, STREAM_SAME_FLOAT,
-    STREAM_SAME_INT, STREAM_SHIFT, STREAM_STORE, WINDOW_END, WINDOW_START, request_word, texel_of)
+    KNOB_FILL_NEWEST, KNOB_RET_READY_PCT, KNOB_RSP_IDLE_PCT, KNOB_WATCHDOG, PROBE, STREAM_ATOMIC,
+    STREAM_CHECKED_ATOMIC, STREAM_CHECKED_STORE, STREAM_SAME_FLOAT, STREAM_SAME_INT, STREAM_SHIFT, STREAM_STORE,
+    WINDOW_END, WINDOW_START, request_word, texel_of)
 from model.unit import Descriptor, bank_of
 
 # Testbench knob that makes the Throughput section's limits fail the run
@@ -1050,16 +1052,27 @@ def sustained_streams(builder):
     for lanes in atomic_requests:
         builder.store(lanes[0][0], [(lane, x, y, rng.getrandbits(32)) for lane, (d, x, y) in enumerate(lanes)])
     builder.drain()
+
+    # Alternate integer and float codes, so that every bank mixes both in the window
     integer_ops = [ops.IADD, ops.UMAX, ops.SMIN, ops.AND, ops.OR, ops.XOR, ops.XCHG, ops.CMPXCHG]
     rng.shuffle(atomic_requests)
+    mix = [[0, 0] for _ in range(4)]
     for position in range(32 + window + 8):
         lanes = atomic_requests[position % len(atomic_requests)]
         desc = lanes[0][0]
-        op = integer_ops[position % len(integer_ops)]
+        if position % 2 == 0:
+            op = integer_ops[position // 2 % len(integer_ops)]
+        else:
+            op = ops.FLOAT_ATOMICS[position // 2 % len(ops.FLOAT_ATOMICS)]
         builder.atomic(op, desc, [(lane, x, y, rng.getrandbits(32), rng.getrandbits(32))
                                   for lane, (d, x, y) in enumerate(lanes)],
                        stream_flags(STREAM_ATOMIC, position, window))
         assert all(builder.unit.hits), "atomic stream must hit"
+        if 32 < position <= 32 + window:
+            for d, x, y in lanes:
+                mix[builder.bank(d, x, y)][op in ops.FLOAT_ATOMICS] += 1
+    assert all(integer and float_lanes for integer, float_lanes in mix), mix
+    builder.notes.append("atomic window integer and float lanes per bank %s" % mix)
     builder.drain()
 
     # Same-word streams
@@ -1107,7 +1120,142 @@ def rates_run():
         builder.store(1, [(lane, px, py, rng.getrandbits(32)) for lane, (px, py) in enumerate(pair)], BACK_TO_BACK)
         deadline(builder, 16)
     builder.drain()
+
+    column_checks(builder)
+    mixed_atomic_checks(builder)
+    cold_word_checks(builder)
     return builder
+
+
+# Column stores, each window held to the bound that its most loaded bank sets
+
+COLUMN_WINDOW_ROWS = range(8 * 33, 8 * 161)
+
+
+def column_loads(pitch, x):
+    """Line writes per bank of the window of an R32 column at base 0."""
+    loads = [0] * 4
+    for y in COLUMN_WINDOW_ROWS:
+        loads[bank_of(32 * pitch * y + 4 * x)] += 1
+    return loads
+
+
+def uneven_columns(width, count=3):
+    """The line-aligned columns with the most uneven window loads, the lowest x for each distinct load."""
+    profiles = {}
+    for x in range(0, width, 8):
+        loads = column_loads(width // 8, x)
+        if max(loads) > min(loads):
+            profiles.setdefault(tuple(sorted(loads)), (x, loads))
+    order = sorted(profiles, key=lambda p: (-p[-1], p[0] - p[-1], profiles[p][0]))
+    return [profiles[p] for p in order[:count]]
+
+
+def column_limit(loads):
+    most = max(loads)
+    return min(2.07, max(2.0, math.ceil(1000 * most / 128) / 1000))
+
+
+def column_checks(builder):
+    rng = builder.random
+    columns = [(2560, 1536, column_loads(320, 1536))]
+    assert columns[0][2] == [256] * 4
+    for width in (1280, 1920, 2560, 3840):
+        columns += [(width, x, loads) for x, loads in uneven_columns(width)]
+    for width, x, loads in columns:
+        builder.flush()
+        builder.drain()
+        builder.config(11, convert.R32, 0, width // 8, 4096, 4096)
+        for position in range(32 + 128 + 8):
+            lanes = [(lane, x, 8 * position + lane, rng.getrandbits(32)) for lane in range(8)]
+            builder.store(11, lanes, stream_flags(STREAM_CHECKED_STORE, position, 128) | BACK_TO_BACK)
+        builder.drain()
+        label = "column stores, width %d, x %d, window line writes per bank %s" % (width, x,
+                                                                                    " ".join(map(str, loads)))
+        builder.check(STREAM_CHECKED_STORE, label, column_limit(loads), cycles=True)
+    builder.notes.append("checked columns %s" % ", ".join("%d/%d %s" % c for c in columns))
+
+
+# Independent atomics that mix integer and float codes, on 512 resident lines
+
+def mixed_atomic_checks(builder):
+    rng = builder.random
+    integer_ops = list(ops.INTEGER_ATOMICS)
+    mixes = [
+        ("alternate integer and float codes",
+         lambda k: integer_ops[k // 2 % 10] if k % 2 == 0 else ops.FLOAT_ATOMICS[k // 2 % 3]),
+        ("one float code in four",
+         lambda k: ops.FLOAT_ATOMICS[k // 4 % 3] if k % 4 == 3 else integer_ops[k % 10]),
+        ("random codes", lambda k: rng.choice(ops.ATOMICS)),
+    ]
+
+    def lanes_of(k):
+        return [(lane, (64 * k + 8 * lane) % 4096, 0) for lane in range(8)]
+
+    for name, code in mixes:
+        builder.flush()
+        builder.drain()
+        builder.config(12, convert.R32, 0x400, 512, 4096, 4096)
+        for k in range(64):
+            builder.atomic(ops.OR, 12, [(lane, x, y, 0) for lane, x, y in lanes_of(k)], BACK_TO_BACK)
+        builder.drain()
+        for k in range(32 + 128 + 8):
+            lanes = lanes_of(k)
+            assert sorted(builder.bank(12, x, y) for _, x, y in lanes) == [0, 0, 1, 1, 2, 2, 3, 3]
+            builder.atomic(code(k), 12, [(lane, x, y, rng.getrandbits(32), rng.getrandbits(32))
+                                         for lane, x, y in lanes],
+                           stream_flags(STREAM_CHECKED_ATOMIC, k, 128) | BACK_TO_BACK)
+            assert all(builder.unit.hits), "mixed atomic stream must hit"
+        builder.drain()
+        builder.check(STREAM_CHECKED_ATOMIC, "independent atomics, %s" % name, 4.0)
+
+
+# Same-word atomics whose line is absent, or evicted by a line write on its index
+
+def cold_word_checks(builder):
+    rng = builder.random
+    integer_ops = [ops.IADD, ops.SMIN, ops.SMAX, ops.UMIN, ops.UMAX, ops.AND, ops.OR, ops.XOR, ops.XCHG]
+
+    def operand(op):
+        return 0x3C000000 | rng.getrandbits(20) if op in ops.FLOAT_ATOMICS else rng.getrandbits(32)
+
+    def stream(label, codes, latency, all_lanes, bound, valid=False):
+        builder.knob(KNOB_FILL_MIN, latency)
+        builder.knob(KNOB_FILL_MAX, latency)
+        builder.flush()
+        builder.drain()
+        builder.config(12, convert.R32, 0x400, 512, 4096, 4096)
+        builder.flush()
+        builder.drain()
+        if valid:
+            builder.atomic(ops.OR, 12, [(0, x, y, 0)])
+            builder.drain()
+        for k in range(32 + 128 + 8):
+            if valid and k == 16:
+                builder.store(12, [(0, x, evictor, rng.getrandbits(32))], BACK_TO_BACK)
+                continue
+            op = codes[k % len(codes)]
+            lanes = range(8) if all_lanes else [k % 8]
+            builder.atomic(op, 12, [(lane, x, y, operand(op), rng.getrandbits(32)) for lane in lanes],
+                           stream_flags(STREAM_CHECKED_ATOMIC, k, 128) | BACK_TO_BACK)
+        builder.drain()
+        builder.check(STREAM_CHECKED_ATOMIC, label, bound)
+
+    # Put the word where the row below, 16 KB away, has the same bank and index, for the line write
+    builder.config(12, convert.R32, 0x400, 512, 4096, 4096)
+    x = 24
+    y = next(row for row in range(3, 64) if builder.bank(12, x, row + 1) == builder.bank(12, x, row))
+    evictor = y + 1
+    assert builder.index(12, x, evictor) == builder.index(12, x, y)
+
+    for latency in (1, 21, 41):
+        stream("same word from a miss, fill %d, IADD to XCHG, one lane" % latency, integer_ops, latency, False, 1.0)
+    for latency in (1, 21, 41):
+        stream("same word from a miss, fill %d, IADD to XCHG, eight lanes" % latency, integer_ops, latency, True,
+               1.0)
+    stream("same word from a miss, fill 21, FADD FMIN FMAX, one lane", ops.FLOAT_ATOMICS, 21, False, 0.333)
+    stream("same word after a line write on its index, fill 21, IADD to XCHG, one lane", integer_ops, 21, False,
+           1.0, valid=True)
 
 
 def all_runs():

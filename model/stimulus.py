@@ -16,6 +16,7 @@ RET_STALL = 5
 L2_STALL = 6
 FILL_HOLD = 7
 WAIT = 8
+CHECK = 9
 
 # Stimulus flags
 BACK_TO_BACK = 1 << 0
@@ -25,12 +26,15 @@ WINDOW_START = 1 << 5
 WINDOW_END = 1 << 6
 RESET_MID = 1 << 7
 RESET_STALE = 1 << 8
+CHECK_CYCLES = 1 << 9
 
 # Measured streams
 STREAM_STORE = 1
 STREAM_ATOMIC = 2
 STREAM_SAME_INT = 3
 STREAM_SAME_FLOAT = 4
+STREAM_CHECKED_STORE = 5
+STREAM_CHECKED_ATOMIC = 6
 
 # Knobs of the testbench's drivers and L2 links
 KNOB_GAP_PCT = 0
@@ -217,6 +221,14 @@ class Builder:
 
     def wait(self, cycles):
         self.requests.append(request_word(WAIT, 0, cycles))
+
+    def check(self, stream, label, bound, cycles=False):
+        """Judge the stream's finished window: cycles a request at most, or atomics a cycle at least."""
+        thousandths = int(round(bound * 1000))
+        assert 0 < thousandths < 1 << 16 and len(label) <= 128
+        text = int.from_bytes(label.encode("ascii").rjust(128, b"\0"), "big")
+        self.requests.append(request_word(CHECK, (stream << STREAM_SHIFT) | (CHECK_CYCLES if cycles else 0),
+                                          thousandths) | text)
 
     # Address helpers
 

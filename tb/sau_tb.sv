@@ -6,7 +6,7 @@ module sau_tb;
 
   localparam int MAX_ENTRIES = 8192;
   localparam int MAX_RETURNS = 4096;
-  localparam int MAX_LINES = 8192;
+  localparam int MAX_LINES = 32768;
   localparam int MAX_ERRORS = 10;
   localparam int CYCLE_LIMIT = 2000000;
 
@@ -20,6 +20,7 @@ module sau_tb;
   localparam int KIND_L2_STALL = 6;
   localparam int KIND_FILL_HOLD = 7;
   localparam int KIND_WAIT = 8;
+  localparam int KIND_CHECK = 9;
 
   // Stimulus flags
   localparam int FLAG_BACK_TO_BACK = 0;
@@ -28,6 +29,7 @@ module sau_tb;
   localparam int FLAG_WINDOW_END = 6;
   localparam int FLAG_RESET_MID = 7;
   localparam int FLAG_RESET_STALE = 8;
+  localparam int FLAG_CHECK_CYCLES = 9;
 
   // Expected return kinds
   localparam int RETURN_END = 0;
@@ -636,6 +638,10 @@ module sau_tb;
           if (started) request_index++;
           return;
         end
+        KIND_CHECK: begin
+          check_window(flags, argument, entry[1023:0]);
+          request_index++;
+        end
         KIND_REQUEST: begin
           present_request(entry);
           return;
@@ -981,6 +987,48 @@ module sau_tb;
       show_figure(name, $sformatf("%0.3f", figure));
       if (figure < limit) limit_miss($sformatf("%s %0.4f is below %0.3f", name, figure, limit));
     end
+  endtask
+
+  // Judge a finished window against the bound that its check entry carries, in thousandths, and free its stream
+  // for the next window. A miss does not stop the run, so that every later window is still measured.
+  task automatic check_window(logic [11:0] flags, int unsigned bound, logic [1023:0] text);
+    string label;
+    int stream;
+    real span;
+    int unsigned figure;
+    label = "";
+    for (int i = 127; i >= 0; i--) if (text[8*i +: 8] != 0) label = $sformatf("%s%c", label, text[8*i +: 8]);
+    stream = int'(flags[4:2]);
+    if (!window_done[stream] || window_requests[stream] < 128) begin
+      fail($sformatf("%s: measurement window incomplete (%0d requests)", label, window_requests[stream]));
+    end else begin
+      span = real'(window_end_edge[stream] - window_start_edge[stream]);
+      if (flags[FLAG_CHECK_CYCLES]) begin
+        figure = int'(1000.0 * span / real'(window_requests[stream]));
+        $display("sau_tb: measured %s: %0d requests in %0.0f cycles, %0d.%03d cycles a request, limit %0d.%03d",
+                 label, window_requests[stream], span, figure / 1000, figure % 1000, bound / 1000, bound % 1000);
+        if (figure > bound) begin
+          window_miss($sformatf("%s: %0d.%03d cycles a request is above %0d.%03d", label, figure / 1000,
+                                figure % 1000, bound / 1000, bound % 1000));
+        end
+      end else begin
+        figure = int'(1000.0 * real'(window_amount[stream]) / span);
+        $display("sau_tb: measured %s: %0d atomics in %0.0f cycles, %0d.%03d a cycle, limit %0d.%03d", label,
+                 window_amount[stream], span, figure / 1000, figure % 1000, bound / 1000, bound % 1000);
+        if (figure < bound) begin
+          window_miss($sformatf("%s: %0d.%03d atomics a cycle is below %0d.%03d", label, figure / 1000,
+                                figure % 1000, bound / 1000, bound % 1000));
+        end
+      end
+    end
+    window_used[stream] = 0;
+    window_done[stream] = 0;
+    window_active[stream] = 0;
+  endtask
+
+  task automatic window_miss(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0t): limit missed: %s", edge_count, $time, message);
   endtask
 
   task automatic show_figure(string name, string value);
