@@ -38,7 +38,7 @@ register so that the request register is free after one cycle. Stores go through
 while the top keeps each texel's byte address and lane in an in-order FIFO beside the pack. The merge stage joins
 the texels of one group that fall in one 16-byte half of a line into one line write with a 32-bit byte mask
 (where two texels share bytes, the higher lane wins), and the crossbar sends each line write to the queue of its
-bank. Atomics skip the pack and go to the crossbar, one queue entry per lane. Each bank queue has ten entries,
+bank. Atomics skip the pack and go to the crossbar, one queue entry per lane. Each bank queue has 16 entries,
 takes up to three entries a cycle and feeds its bank one operation a cycle. Results come back on the banks' ``rt_``
 ports into the return collector, which has eight entries allocated in request order and returns them in that
 order.
@@ -75,6 +75,44 @@ Width     128 rows, column at x = 0    128 rows, worst line-aligned column 1,024
 A column store is limited by its most loaded bank, so the worst column at these widths needs up to 2.07 cycles per
 8-lane store over 1,024 rows, against 2.0 for an even spread. Because the bank receives only the address, it keeps
 ``a[6:5]`` of each line in its tag macro and never needs to know its own number.
+
+Bank queues
+-----------
+
+Each bank queue holds 16 entries, an output register that drives the bank's ``xb_`` port and a body of 15 behind
+it. The merge writes up to three entries a cycle through three insert ports, and port ``j`` writes only the body
+entries whose position is ``j`` modulo 3, so the body must be a multiple of three entries long.
+
+The issue stage sends a store group into the pack only when every queue has room for the group's line writes.
+Room is a queue's free entries less the entries claimed by groups still in the pack. The pack cannot be stopped,
+so a group claims its entries as it enters. The pack returns the group four cycles later, the merge writes its
+line writes at the end of that cycle, and the bank can take one in the cycle after. A claimed entry is therefore
+busy for five cycles before its bank can free it, and a bank that takes a line write every cycle keeps at least
+five entries claimed or waiting.
+
+Over short runs a column sends its lines to the banks unevenly. A group of a column store is four consecutive rows,
+and the surplus of a bank over a run of consecutive groups is its line writes in those groups less the number of
+groups. To take a surplus of ``e`` without holding the issue stage, a queue needs 5 + ``e`` entries. A cycle in
+which the issue stage waits is lost for good, because the stream brings four line writes a cycle, which is all that
+the four banks can take. The even R32 column at x = 1,536 of a 2,560-texel image (pitch 320 lines), whose banks each
+receive 256 of the 1,024 line writes of rows 256 to 1,279, has a surplus of 9 in its first 1,280 rows. It needs 14
+entries, and 16 is the next size that the insert ports allow. With 16 entries a surplus of up to 11 passes without a
+wait. The table gives the largest surplus of any bank over the first 1,280 rows of every line-aligned R32 column at
+base 0.
+
+========= ===============
+Width     Largest surplus
+========= ===============
+1,280     10
+1,920     14
+2,560     11
+3,840     15
+========= ===============
+
+The columns at 1,920 and 3,840 texels whose surplus is above 11 also put 262 or more of the 1,024 line writes of
+rows 256 to 1,279 in one bank, and that bank limits their rate. A group whose four lines fall in one bank takes two
+cycles at the issue stage, because a queue takes three entries a cycle. Some columns at 3,840 texels have eight such
+groups in 128 stores and need 264 cycles where their most loaded bank alone sets 262.
 
 Conversions
 -----------

@@ -66,8 +66,12 @@ module sau (
 
   // Lanes of sau_pack, which keeps its default
   localparam int LANES = 4;
-  localparam int DEPTH = 10;
   localparam int PORTS = 3;
+
+  // Size the bank queues for the pack's transit and a column's short runs
+  // Five entries cover the groups in transit and nine the worst surplus of an evenly spread column, which makes 14.
+  // The body behind the output register must be a multiple of the port count, so 16 is the next size.
+  localparam int DEPTH = 16;
 
   assign scan_out[3:0] = 4'd0;
 

@@ -1,7 +1,7 @@
 // Bank queue
 
 module sau_queue #(
-  parameter int DEPTH = 10,
+  parameter int DEPTH = 16,
   parameter int PORTS = 3
 ) (
   input  logic                    clk,
@@ -29,7 +29,8 @@ module sau_queue #(
 );
 
   // The oldest entry sits in an output register that drives the bank; the others wait in a body of DEPTH-1
-  // entries, in which write port j only feeds the entries whose position is j modulo the port count.
+  // entries, in which write port j only feeds the entries whose position is j modulo the port count. The body
+  // must be a multiple of the port count, or the tail phase would lose step with the ports at the wrap.
   localparam int BODY = DEPTH - 1;
   localparam int WIDTH = 4 + 30 + 4 + 128;
 
