@@ -271,11 +271,11 @@ coverage, mutant and gate-level checks, which rerun every run of the bench.
 
 The rates run builds the same streams from another seed and sets the limits knob, so a figure beyond its limit
 fails that run. It prints its figures without the ``FIGURE`` prefix, so the goals read the workload run's alone.
-It then holds every fill and sends three 8-lane atomics on the eight words of one absent line of bank 3. Their
-first lane misses and every later lane waits behind it on its index, so the first 16 lanes fill the hazard table
-and the last 8 fit in the bank's queue of ten entries. Two-lane stores to the other three banks follow, and each must be accepted within
-16 cycles of being presented (the worst is 5). A bank that keeps three or more table entries free while it is
-quiet leaves more than ten lanes in the queue, and the stores then wait for the fill.
+It then holds every fill and sends three 8-lane atomics and one 6-lane atomic on the words of one absent line of
+bank 3. Their first lane misses and every later lane waits behind it on its index, so the first 16 lanes fill the
+hazard table and the last 14 fit in the bank's queue of 16 entries. Two-lane stores to the other three banks
+follow, and each must be accepted within 16 cycles of being presented. A bank that keeps three or more table
+entries free while it is quiet leaves more than 16 lanes in the queue, and the stores then wait for the fill.
 
 ================= ================================================================================= ========
 Figure            Measurement                                                                       Limit

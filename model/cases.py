@@ -1107,15 +1107,15 @@ def rates_run():
     sustained_streams(builder)
     rng = builder.random
 
-    # Sixteen operations waiting on one absent line of bank 3 fill its hazard table, and eight more wait in its
+    # Sixteen operations waiting on one absent line of bank 3 fill its hazard table, and fourteen more wait in its
     # queue. The queue still has room for them, so stores to the other banks must flow past while the fill is held.
     builder.flush()
     builder.drain()
     x, y = next((x, y) for y in range(700, 800) for x in range(0, 1024, 8) if builder.bank(1, x, y) == 3)
     others = [(x2, y2) for y2 in range(800, 900) for x2 in range(0, 1024, 8) if builder.bank(1, x2, y2) != 3]
     builder.fill_hold(400)
-    for op in (ops.IADD, ops.XOR, ops.UMAX):
-        builder.atomic(op, 1, [(lane, x + lane, y, rng.getrandbits(32)) for lane in range(8)], BACK_TO_BACK)
+    for op, lanes in ((ops.IADD, 8), (ops.XOR, 8), (ops.UMAX, 8), (ops.OR, 6)):
+        builder.atomic(op, 1, [(lane, x + lane, y, rng.getrandbits(32)) for lane in range(lanes)], BACK_TO_BACK)
     for pair in chunks(others[:32], 2):
         builder.store(1, [(lane, px, py, rng.getrandbits(32)) for lane, (px, py) in enumerate(pair)], BACK_TO_BACK)
         deadline(builder, 16)
