@@ -116,9 +116,11 @@ module sau_bank (
   logic [2:0]   read_entry;
   logic [2:0]   read_lane;
   logic         index_busy;
+  logic         replay_behind;
   logic         insert;
   logic         insert_need_fill;
   logic         rearm;
+  logic         requeue;
   logic         retire;
   logic [3:0]   decision_id;
   logic [15:0]  waiting;
@@ -161,9 +163,11 @@ module sau_bank (
     .read_data        (read_data),
     .read_mask        (read_mask),
     .index_busy       (index_busy),
+    .replay_behind    (replay_behind),
     .insert           (insert),
     .insert_need_fill (insert_need_fill),
     .rearm            (rearm),
+    .requeue          (requeue),
     .retire           (retire),
     .decision_id      (decision_id),
     .waiting          (waiting),
@@ -218,6 +222,7 @@ module sau_bank (
   logic [31:0]  landed_mask;
   logic [255:0] landed_data;
   logic [2:0]   float_valid;
+  logic         float_integer;
   logic [6:0]   float_index [3];
   logic [2:0]   float_word [3];
   logic [19:0]  float_line [3];
@@ -227,6 +232,8 @@ module sau_bank (
   logic [1:0]   decide_kind;
   logic [31:0]  decide_old;
   logic         decide_forward;
+  logic         decide_alu_forward;
+  logic         decide_first_forward;
   logic [31:0]  decide_write_mask;
   logic         evict_possible;
   logic         evict_push;
@@ -283,6 +290,7 @@ module sau_bank (
     .read_entry           (read_entry),
     .read_lane            (read_lane),
     .index_busy           (index_busy),
+    .replay_behind        (replay_behind),
     .execute_valid        (execute_valid),
     .execute_integer      (execute_integer),
     .execute_index        (execute_index),
@@ -298,6 +306,7 @@ module sau_bank (
     .landed_mask          (landed_mask),
     .landed_data          (landed_data),
     .float_valid          (float_valid),
+    .float_integer        (float_integer),
     .float_index          (float_index),
     .float_word           (float_word),
     .float_line           (float_line),
@@ -306,10 +315,13 @@ module sau_bank (
     .decide_kind          (decide_kind),
     .decide_old           (decide_old),
     .decide_forward       (decide_forward),
+    .decide_alu_forward   (decide_alu_forward),
+    .decide_first_forward (decide_first_forward),
     .decide_write_mask    (decide_write_mask),
     .insert               (insert),
     .insert_need_fill     (insert_need_fill),
     .rearm                (rearm),
+    .requeue              (requeue),
     .retire               (retire),
     .decision_id          (decision_id),
     .evict_possible       (evict_possible),
@@ -343,6 +355,8 @@ module sau_bank (
     .decide_entry         (read_entry),
     .decide_lane          (read_lane),
     .decide_forward       (decide_forward),
+    .decide_alu_forward   (decide_alu_forward),
+    .decide_first_forward (decide_first_forward),
     .decide_write_data    (read_data),
     .decide_write_mask    (decide_write_mask),
     .flush_done           (flush_done),
@@ -355,6 +369,7 @@ module sau_bank (
     .execute_forward_mask (execute_forward_mask),
     .execute_write_data   (execute_write_data),
     .float_valid          (float_valid),
+    .float_integer        (float_integer),
     .float_index          (float_index),
     .float_word           (float_word),
     .float_line           (float_line),

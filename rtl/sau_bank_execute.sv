@@ -17,6 +17,8 @@ module sau_bank_execute (
   input  logic [2:0]   decide_entry,
   input  logic [2:0]   decide_lane,
   input  logic         decide_forward,
+  input  logic         decide_alu_forward,
+  input  logic         decide_first_forward,
   input  logic [255:0] decide_write_data,
   input  logic [31:0]  decide_write_mask,
 
@@ -33,6 +35,7 @@ module sau_bank_execute (
   output logic [31:0]  execute_forward_mask,
   output logic [255:0] execute_write_data,
   output logic [2:0]   float_valid,
+  output logic         float_integer,
   output logic [6:0]   float_index [3],
   output logic [2:0]   float_word [3],
   output logic [19:0]  float_line [3],
@@ -105,25 +108,24 @@ module sau_bank_execute (
 
   logic        integer_done;
   logic        float_start;
-  logic [31:0] word_mask;
 
   assign execute_integer = execute_kind == KIND_INTEGER;
   assign integer_done = execute_valid && execute_integer;
   assign float_start = execute_valid && (execute_kind == KIND_FLOAT);
-  assign word_mask = 32'hF << {execute_word, 2'b00};
 
-  // The integer result of this stage is not known in time for a younger lookup
-  assign execute_forward_mask = execute_write_mask & ~(execute_integer ? word_mask : 32'd0);
+  // An atomic writes its word from the last float stage, so its word is never in this stage's mask
+  assign execute_forward_mask = execute_write_mask;
 
   //-------------------------------------------------------------------------------------------------
   // Atomic units, with the newest result of the word as old value
   //-------------------------------------------------------------------------------------------------
 
+  logic [31:0] forward_value;
   logic [31:0] result_value;
   logic [31:0] old_value;
   logic [31:0] integer_new;
 
-  assign old_value = execute_forward ? result_value : execute_old;
+  assign old_value = execute_forward ? forward_value : execute_old;
 
   sau_bank_alu u_alu (
     .op        (execute_op),
@@ -135,35 +137,48 @@ module sau_bank_execute (
 
   logic        float_done;
   logic [31:0] float_new;
+  logic        float_returns;
   logic [31:0] float_old;
   logic [2:0]  float_entry;
   logic [2:0]  float_lane;
+  logic        float_return;
+  logic [31:0] integer_value;
+
+  // Take every atomic through the float stages, so that every atomic writes its word at the same stage. An
+  // integer atomic returns from this stage, or with its write when the last float stage returns in this cycle.
+  assign float_return = float_done && float_returns;
 
   sau_bank_float u_float (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .start        (float_start),
-    .op           (execute_op),
-    .old_value    (old_value),
-    .operand      (execute_operand),
-    .start_entry  (execute_entry),
-    .start_lane   (execute_lane),
-    .start_index  (execute_index),
-    .start_word   (execute_word),
-    .start_line   (execute_line),
-    .stage1_valid (float_valid[1]),
-    .stage1_index (float_index[1]),
-    .stage1_word  (float_word[1]),
-    .stage1_line  (float_line[1]),
-    .stage2_valid (float_done),
-    .stage2_index (float_index[2]),
-    .stage2_word  (float_word[2]),
-    .stage2_line  (float_line[2]),
-    .result_new   (float_new),
-    .result_old   (float_old),
-    .result_entry (float_entry),
-    .result_lane  (float_lane)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .start          (integer_done || float_start),
+    .start_integer  (execute_integer),
+    .start_returns  (!execute_integer || float_return),
+    .integer_value  (integer_new),
+    .op             (execute_op),
+    .old_value      (old_value),
+    .operand        (execute_operand),
+    .start_entry    (execute_entry),
+    .start_lane     (execute_lane),
+    .start_index    (execute_index),
+    .start_word     (execute_word),
+    .start_line     (execute_line),
+    .stage1_valid   (float_valid[1]),
+    .stage1_integer (float_integer),
+    .stage1_value   (integer_value),
+    .stage1_index   (float_index[1]),
+    .stage1_word    (float_word[1]),
+    .stage1_line    (float_line[1]),
+    .stage2_valid   (float_done),
+    .stage2_index   (float_index[2]),
+    .stage2_word    (float_word[2]),
+    .stage2_line    (float_line[2]),
+    .result_new     (float_new),
+    .result_returns (float_returns),
+    .result_old     (float_old),
+    .result_entry   (float_entry),
+    .result_lane    (float_lane)
   );
 
   // The three float stages form the reservation of the return and write slots
@@ -176,35 +191,50 @@ module sau_bank_execute (
   assign busy = execute_valid || float_valid[1] || float_done || write_valid;
 
   //-------------------------------------------------------------------------------------------------
-  // Keep the new value for the forward
+  // Keep the new value for the forward and for the write
   //-------------------------------------------------------------------------------------------------
 
-  logic result_load;
+  // The lookup chooses the source of the forward a cycle ahead, so that the operand multiplexer keeps two
+  // inputs. The ALU output passes one multiplexer, as it did into a shared result register.
+  logic forward_clk;
   logic result_clk;
 
-  assign result_load = integer_done || float_done;
+  sau_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (decide_forward),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_value <= decide_alu_forward ? integer_new : decide_first_forward ? integer_value : float_new;
+  end
 
   sau_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (float_done),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    result_value <= float_done ? float_new : integer_new;
+    result_value <= float_new;
   end
 
   //-------------------------------------------------------------------------------------------------
   // Drive the return port
   //-------------------------------------------------------------------------------------------------
 
+  logic return_load;
+
+  assign return_load = integer_done || float_return;
+
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       rt_valid <= 1'b0;
       rt_flush <= 1'b0;
     end else begin
-      rt_valid <= result_load;
+      rt_valid <= return_load;
       rt_flush <= flush_done;
     end
   end
@@ -213,19 +243,19 @@ module sau_bank_execute (
 
   sau_clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (return_load),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    rt_data <= float_done ? float_old : old_value;
+    rt_data <= float_return ? float_old : old_value;
   end
 
   always_ff @(posedge clk) begin
-    if (result_load || flush_done) begin
-      rt_entry <= flush_done ? flush_entry : float_done ? float_entry : execute_entry;
-      rt_lane <= flush_done ? 3'd0 : float_done ? float_lane : execute_lane;
+    if (return_load || flush_done) begin
+      rt_entry <= flush_done ? flush_entry : float_return ? float_entry : execute_entry;
+      rt_lane <= flush_done ? 3'd0 : float_return ? float_lane : execute_lane;
     end
   end
 
@@ -234,7 +264,7 @@ module sau_bank_execute (
   //-------------------------------------------------------------------------------------------------
 
   // The new value of an atomic is inserted into its word after the register, from the result register, so
-  // that the ALU and the float unit drive 32 flip-flops and not the whole line
+  // that the float unit drives 32 flip-flops and not the whole line
   logic         write_next;
   logic         write_line_load;
   logic         write_insert;
@@ -275,7 +305,7 @@ module sau_bank_execute (
     write_index <= float_done ? float_index[2] : execute_index;
     write_mask <= float_done ? (32'hF << {float_word[2], 2'b00}) : execute_write_mask;
     write_word <= float_done ? float_word[2] : execute_word;
-    write_insert <= float_done || execute_integer;
+    write_insert <= float_done;
   end
 
   always_ff @(posedge write_line_clk) begin

@@ -5,6 +5,9 @@ module sau_bank_float (
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        start,
+  input  logic        start_integer,
+  input  logic        start_returns,
+  input  logic [31:0] integer_value,
   input  logic [3:0]  op,
   input  logic [31:0] old_value,
   input  logic [31:0] operand,
@@ -14,6 +17,8 @@ module sau_bank_float (
   input  logic [2:0]  start_word,
   input  logic [19:0] start_line,
   output logic        stage1_valid,
+  output logic        stage1_integer,
+  output logic [31:0] stage1_value,
   output logic [6:0]  stage1_index,
   output logic [2:0]  stage1_word,
   output logic [19:0] stage1_line,
@@ -22,6 +27,7 @@ module sau_bank_float (
   output logic [2:0]  stage2_word,
   output logic [19:0] stage2_line,
   output logic [31:0] result_new,
+  output logic        result_returns,
   output logic [31:0] result_old,
   output logic [2:0]  result_entry,
   output logic [2:0]  result_lane
@@ -139,7 +145,8 @@ module sau_bank_float (
 
   assign shift = (difference > 8'd27) ? 5'd27 : difference[4:0];
 
-  // Register stage 1
+  // Register stage 1, which also carries the result of an integer atomic to the write slot
+  logic        stage1_returns;
   logic        stage1_direct;
   logic [31:0] stage1_direct_value;
   logic        stage1_sign;
@@ -170,6 +177,9 @@ module sau_bank_float (
   end
 
   always_ff @(posedge stage1_clk) begin
+    stage1_integer <= start_integer;
+    stage1_returns <= start_returns;
+    stage1_value <= integer_value;
     stage1_direct <= !is_add || special;
     stage1_direct_value <= is_add ? special_value : extreme;
     stage1_sign <= larger[31];
@@ -217,6 +227,7 @@ module sau_bank_float (
   end
 
   // Register stage 2
+  logic        stage2_returns;
   logic        stage2_direct;
   logic [31:0] stage2_direct_value;
   logic        stage2_sign;
@@ -241,9 +252,11 @@ module sau_bank_float (
       stage2_valid <= stage1_valid;
   end
 
+  // An integer code is never FADD, so stage1_direct is set for it
   always_ff @(posedge stage2_clk) begin
+    stage2_returns <= stage1_returns;
     stage2_direct <= stage1_direct;
-    stage2_direct_value <= stage1_direct_value;
+    stage2_direct_value <= stage1_integer ? stage1_value : stage1_direct_value;
     stage2_sign <= stage1_sign;
     stage2_exponent <= stage1_exponent;
     stage2_sum <= stage1_near ? {1'b0, near_difference} : far_sum;
@@ -335,6 +348,7 @@ module sau_bank_float (
       result_new = {stage2_sign, exponent[7:0], fraction};
   end
 
+  assign result_returns = stage2_returns;
   assign result_old = stage2_old;
   assign result_entry = stage2_entry;
   assign result_lane = stage2_lane;

@@ -52,6 +52,7 @@ module sau_bank_lookup (
   output logic [2:0]   read_entry,
   output logic [2:0]   read_lane,
   input  logic         index_busy,
+  input  logic         replay_behind,
 
   // Older operations not yet in the macros
   input  logic         execute_valid,
@@ -69,6 +70,7 @@ module sau_bank_lookup (
   input  logic [31:0]  landed_mask,
   input  logic [255:0] landed_data,
   input  logic [2:0]   float_valid,
+  input  logic         float_integer,
   input  logic [6:0]   float_index [3],
   input  logic [2:0]   float_word [3],
   input  logic [19:0]  float_line [3],
@@ -79,10 +81,13 @@ module sau_bank_lookup (
   output logic [1:0]   decide_kind,
   output logic [31:0]  decide_old,
   output logic         decide_forward,
+  output logic         decide_alu_forward,
+  output logic         decide_first_forward,
   output logic [31:0]  decide_write_mask,
   output logic         insert,
   output logic         insert_need_fill,
   output logic         rearm,
+  output logic         requeue,
   output logic         retire,
   output logic [3:0]   decision_id,
   output logic         evict_possible,
@@ -224,8 +229,9 @@ module sau_bank_lookup (
   assign read_new = read_valid && from_new;
   assign word_mask = 32'hF << {read_word, 2'b00};
 
-  // A new operation on an index with a table entry waits behind it
-  assign blocked = from_new && index_busy;
+  // A new operation on an index with a table entry waits behind it, and a replay whose older entry has not
+  // retired goes back to wait for it
+  assign blocked = (from_new && index_busy) || (from_replay && replay_behind);
 
   //-------------------------------------------------------------------------------------------------
   // Forward the two tag writes not yet visible in the macro read
@@ -311,13 +317,17 @@ module sau_bank_lookup (
   assign allocate = !blocked && !line_match && (read_line_write || atomic_miss);
 
   //-------------------------------------------------------------------------------------------------
-  // Wait for a float result, the reservation of its write slot, an integer result that an eviction needs,
-  // or room in the L2 request queue
+  // Wait for an atomic result in the float stages, the reservation of its write slot, an integer result that
+  // an eviction needs, or room in the L2 request queue
   //-------------------------------------------------------------------------------------------------
 
+  // Every atomic writes its word from the last float stage. Stages 1 and 2 hold integer atomics too.
   logic [2:0]   float_here;
   logic [1:0]   float_word_here;
   logic [2:0]   float_line_here;
+  logic         integer_here;
+  logic         integer_forward;
+  logic         stage1_forward;
   logic         float_wait;
   logic         reserve_wait;
   logic         integer_wait;
@@ -335,19 +345,27 @@ module sau_bank_lookup (
       float_word_here[k] = float_word[k] == read_word;
   end
 
-  // An atomic waits for a float result on its word, or on a line that it may evict. The walk runs with an
-  // empty pipeline, so it never meets a float.
+  // An integer atomic in the execute stage or the first float stage hands its result to a younger atomic on
+  // its word, the newer of the two first
+  assign integer_here = execute_valid && execute_integer && same_read;
+  assign integer_forward = integer_here && (execute_word == read_word);
+  assign stage1_forward = float_here[1] && float_integer && float_word_here[1] && !integer_forward;
+
+  // An atomic waits for a result on its word that no forward delivers, or on a line that it may evict. A line
+  // write or fill merge waits for every atomic on its index, which writes after it otherwise. The walk runs
+  // with an empty pipeline, so it never meets an atomic.
   always_comb begin
     if (read_line_write || from_fill)
-      float_wait = float_here != 3'd0;
+      float_wait = (float_here != 3'd0) || integer_here;
     else
       float_wait = (float_here[0] && (float_word_here[0] || !float_line_here[0]))
-                   || (float_here[1] && (float_word_here[1] || !float_line_here[1]))
+                   || (float_here[1] && ((float_word_here[1] && !integer_forward && !float_integer)
+                                         || !float_line_here[1]))
                    || (float_here[2] && !float_line_here[2]);
   end
 
-  // A float in its first stage owns the return and write slots two edges ahead
-  assign reserve_wait = float_valid[1] && !(floating && !from_fill);
+  // An atomic in the first float stage owns the write slot two edges ahead
+  assign reserve_wait = float_valid[1] && (read_line_write || from_fill);
 
   // An eviction needs the result of an integer atomic on the victim, one cycle after the execute stage
   assign integer_wait = execute_valid && execute_integer && same_read && (execute_line != read_line);
@@ -367,23 +385,28 @@ module sau_bank_lookup (
   assign decide_execute = read_go && executes;
   assign decide_kind = read_line_write ? KIND_LINE : floating ? KIND_FLOAT : KIND_INTEGER;
   assign decide_old = merged[32 * read_word +: 32];
-  assign decide_forward = (execute_valid && execute_integer && same_read && (execute_word == read_word))
+  assign decide_forward = integer_forward || stage1_forward
                           || (float_valid[2] && same_float1 && (float_word[2] == read_word));
+  assign decide_alu_forward = integer_forward;
+  assign decide_first_forward = stage1_forward;
 
+  // An atomic writes only its word, from the last float stage, and a fill merge first writes the bytes that are
+  // not dirty
   always_comb begin
     if (read_line_write)
       decide_write_mask = read_mask;
     else if (from_fill)
-      decide_write_mask = ~state_dirty | (floating ? 32'd0 : word_mask);
+      decide_write_mask = ~state_dirty;
     else
-      decide_write_mask = floating ? 32'd0 : word_mask;
+      decide_write_mask = 32'd0;
   end
 
   // Wait in the table behind the index, or for a fill
   assign insert = read_go && from_new && (blocked || atomic_miss);
   assign insert_need_fill = atomic_miss;
   assign rearm = read_go && from_replay && atomic_miss;
-  assign retire = read_go && (from_replay || from_fill) && !atomic_miss;
+  assign requeue = read_go && from_replay && blocked;
+  assign retire = read_go && (from_replay || from_fill) && !atomic_miss && !blocked;
   assign decision_id = read_hazard;
 
   // Evict a dirty victim, or every dirty line during the FLUSH walk

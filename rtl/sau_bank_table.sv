@@ -17,9 +17,11 @@ module sau_bank_table (
   input  logic [255:0] read_data,
   input  logic [31:0]  read_mask,
   output logic         index_busy,
+  output logic         replay_behind,
   input  logic         insert,
   input  logic         insert_need_fill,
   input  logic         rearm,
+  input  logic         requeue,
   input  logic         retire,
   input  logic [3:0]   decision_id,
   output logic [15:0]  waiting,
@@ -53,6 +55,7 @@ module sau_bank_table (
   // Entry state
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] behind;
+  logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] tail;
   logic [ENTRIES-1:0] need_fill;
   logic [ENTRIES-1:0] wait_fill;
@@ -139,7 +142,7 @@ module sau_bank_table (
   assign waiting = valid & wait_fill;
   assign fill_ready = response_valid && response_live;
   assign response_drop = response_valid && !response_live;
-  assign ready = valid & ~behind & ~need_fill & ~wait_fill & ~in_flight;
+  assign ready = valid & ~held & ~need_fill & ~wait_fill & ~in_flight;
 
   always_comb begin
     replay_onehot = '0;
@@ -154,6 +157,7 @@ module sau_bank_table (
   end
 
   assign pick_valid = fill_ready || (ready != '0);
+  assign replay_behind = behind[decision_id];
   assign pick_fill = fill_ready;
   assign pick_id = fill_ready ? response_id : replay_id;
 
@@ -211,10 +215,21 @@ module sau_bank_table (
   // Update the entry state
   //-------------------------------------------------------------------------------------------------
 
+  // An atomic entry may replay in the cycle after the entry ahead of it issues, and it goes back to wait at
+  // its decision if that entry has not retired. A line write replays only once the entry ahead has retired,
+  // because its store slot is released when it issues.
+  logic [ENTRIES-1:0] release_ahead;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++)
+      release_ahead[k] = pick_issue && (ahead[k] == pick_id) && (hazard_op[k] != 4'd0);
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
       behind <= '0;
+      held <= '0;
       tail <= '0;
       need_fill <= '0;
       wait_fill <= '0;
@@ -226,6 +241,7 @@ module sau_bank_table (
         if (insert && (free_id == 4'(k))) begin
           valid[k] <= 1'b1;
           behind[k] <= index_busy;
+          held[k] <= index_busy;
           tail[k] <= 1'b1;
           need_fill[k] <= insert_need_fill;
           wait_fill[k] <= 1'b0;
@@ -240,8 +256,18 @@ module sau_bank_table (
             tail[k] <= 1'b0;
             in_flight[k] <= 1'b0;
           end
-          if (retire && behind[k] && (ahead[k] == decision_id))
+          if (retire && behind[k] && (ahead[k] == decision_id)) begin
             behind[k] <= 1'b0;
+            held[k] <= 1'b0;
+          end
+
+          // Send a replay back behind an entry that has not retired
+          if (requeue && (decision_id == 4'(k))) begin
+            held[k] <= 1'b1;
+            in_flight[k] <= 1'b0;
+          end
+          if (behind[k] && release_ahead[k])
+            held[k] <= 1'b0;
 
           // Send the replay back for a fill
           if (rearm && (decision_id == 4'(k))) begin
