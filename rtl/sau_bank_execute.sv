@@ -181,7 +181,7 @@ module sau_bank_execute (
     .result_lane    (float_lane)
   );
 
-  // The three float stages form the reservation of the return and write slots
+  // The lookup sees a float in this stage and every atomic in the two float stages
   assign float_valid[0] = float_start;
   assign float_valid[2] = float_done;
   assign float_index[0] = execute_index;
@@ -194,8 +194,8 @@ module sau_bank_execute (
   // Keep the new value for the forward and for the write
   //-------------------------------------------------------------------------------------------------
 
-  // The lookup chooses the source of the forward a cycle ahead, so that the operand multiplexer keeps two
-  // inputs. The ALU output passes one multiplexer, as it did into a shared result register.
+  // Load the forward source that the lookup chose, so that the operand multiplexer keeps two inputs and the
+  // ALU output passes only the last multiplexer
   logic forward_clk;
   logic result_clk;
 

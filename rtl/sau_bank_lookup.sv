@@ -359,8 +359,7 @@ module sau_bank_lookup (
       float_wait = (float_here != 3'd0) || integer_here;
     else
       float_wait = (float_here[0] && (float_word_here[0] || !float_line_here[0]))
-                   || (float_here[1] && ((float_word_here[1] && !integer_forward && !float_integer)
-                                         || !float_line_here[1]))
+                   || (float_here[1] && ((float_word_here[1] && !float_integer) || !float_line_here[1]))
                    || (float_here[2] && !float_line_here[2]);
   end
 
