@@ -3,7 +3,7 @@ Protocol models
 
 The bank's ordering and replay rules are model-checked before the bank RTL is written. Two Murphi models in
 ``model/murphi/`` cover them: ``l2_link.m`` holds the messages of one bank's L2 link, and ``bank_pipeline.m``
-holds the bank pipeline cycle by cycle with its hazard table, forwards and float reservation. Both are checked
+holds the bank pipeline cycle by cycle with its hazard table, forwards and write-slot reservation. Both are checked
 with Rumur, the Debian package ``rumur``.
 
 You run them with ``make model``, which calls ``model/murphi/run.sh`` and needs ``rumur`` installed
@@ -11,32 +11,32 @@ You run them with ``make model``, which calls ``model/murphi/run.sh`` and needs 
 two threads, and then checks each model once more with each of its design choices turned off, one at a time. A
 model passes when its verifier finds no error and every ``cover`` in it is reached. A design choice passes when the
 model without it fails. The script fails if ``rumur`` is missing, and it ends with a line such as
-``model: 20 passed, 0 failed``. The pipeline model is also checked with a four-entry table, without the liveness
+``model: 21 passed, 0 failed``. The pipeline model is also checked with a four-entry table, without the liveness
 proof. The sed script ``tests/cases/murphi_second_skid_lost.sed`` makes a copy of the model that loses the second
 skid entry when the input register shifts. That copy passes with three entries and fails with four (a read of an
 undefined input entry), which is why the four-entry run is kept. Logs, generated C and the variants are left in
-``build/murphi/``. The whole run takes fourteen to fifteen minutes, most of it in compiling the variants and in the
-one variant that needs the full liveness proof, so it is not part of CI.
+``build/murphi/``. The whole run takes about eleven minutes, most of it in compiling the variants and in the one
+variant that needs the full liveness proof, so it is not part of CI.
 
 Results
 -------
 
 The figures are from one run of ``make model`` on two threads of the project's machine, with the pipeline model
-that has the registered ``xb_ready`` and two skid entries.
+in which every atomic writes from F3.
 
 =================== ========================= ========== ============ =========
 Model               Size                      States     Rules fired  Time (s)
 =================== ========================= ========== ============ =========
-``l2_link``         3 lines, 2 entries,       2,705,288  9,800,395    80
+``l2_link``         3 lines, 2 entries,       2,705,288  9,800,395    59
                     5 operations, 1 reset
-``bank_pipeline``   2 lines on one index,     2,395,664  4,765,740    147
+``bank_pipeline``   2 lines on one index,     3,003,482  5,898,070    139
                     3 entries, 5 operations
-``bank_pipeline``   As above with 4 entries,  5,903,176  11,424,338   103
+``bank_pipeline``   As above with 4 entries,  7,325,290  13,918,932   98
                     no liveness proof
 =================== ========================= ========== ============ =========
 
-Of the variants with one design choice turned off, all but one fail within 6 s. The variant without the age check
-fails only in the liveness proof, after 209 s.
+Of the variants with one design choice turned off, all but one fail within 3 s. The variant without the age check
+fails only in the liveness proof, after 170 s.
 
 Each model checks its invariants and assertions in every reachable state and proves the liveness property that
 every operation completes (from every state a state is reachable in which all operations have finished and the
@@ -92,8 +92,10 @@ n+2        TC               Tag compare with forwarded tag state, word select wi
                             decision
 n+3        EX               Operand register and ALU. Table insert, table free, tag write, eviction and
                             fill request at the edge
-n+4        WB               ALU result register, return port, data write at the edge
-n+4 to n+6 F1, F2, F3       Float unit. F3 is the result register and drives the return port and data write
+n+4        WB               ALU result register and return port, data write of a line write or fill merge at
+                            the edge
+n+4 to n+6 F1, F2, F3       Float unit, which every atomic passes. F3 is the result register and drives the
+                            data write, and the return port for a FADD and for an IADD that returns late
 ========== ================ ===============================================================================
 
 The model holds the ``xb_ready`` register and its grant, the input register with its two skid entries, the stages
@@ -106,12 +108,13 @@ matter.
 It checks that every atomic returns the value left by the operation before it in arrival order, that every word
 ends with the value of the last operation in arrival order (in the bank or, where the bank no longer holds it, in
 the L2), that an eviction carries a valid address of this bank, that a fill merge finds its own line allocated,
-that integer and float results never meet at the return and write ports, that the input registers, the hazard
-table and the store-data buffer never overflow, and that the reservation register matches the float unit. Covers
-confirm that the model reaches each case the rules are for: two new operations back to back, a full table, a line
-write held by a float, an integer atomic held by the reservation, each forward path carrying a value that differs
-from the macro's, an arrival after ``xb_ready`` has fallen, line writes in flight while none of them can wait, and
-(in the run with four entries) the input register and both skid entries full.
+that two results never meet at the return port and two writes never meet at the write port, that the input
+registers, the hazard table and the store-data buffer never overflow, and that the reservation register matches
+the float unit. Covers confirm that the model reaches each case the rules are for: two new operations back to
+back, a full table, a line write held by a float, a line write held by the reservation, an IADD that returns from
+F3, a replay issued directly behind an older replay, each forward path carrying a value that differs from the
+macro's, an arrival after ``xb_ready`` has fallen, line writes in flight while none of them can wait, and (in the
+run with four entries) the input register and both skid entries full.
 
 Rules for the RTL
 -----------------
@@ -120,13 +123,13 @@ The design fixes the stages, the table, the forwards and the waits, but not the 
 models use the rules below. An RTL with another stage split, for example one that holds an operation in the
 tag-compare stage and reads the macros again each cycle, must keep what the rules serve: a decision sees the tag
 and table effect of every older operation, a replay never waits behind a younger operation, every write to a
-word lands after the older writes to it, an eviction carries every older write to its victim, and integer and
-float results never share a cycle at the ports.
+word lands after the older writes to it, an eviction carries every older write to its victim, and no two results
+share a cycle at the return port or the write port.
 
-#. Nothing stalls after the macro read. Every wait (a reservation slot, a float in flight) is taken at the read
+#. Nothing stalls after the macro read. Every wait (a reservation slot, an atomic in flight) is taken at the read
    select before the read, and a hazard wait sends the operation into the table from EX.
 #. The table insert, the table free and the tag-macro write land at the end of EX. The data write of a line
-   write, integer atomic or fill merge lands at the end of WB, and a float result at the end of F3.
+   write or fill merge lands at the end of WB, and an atomic result at the end of F3.
 #. The hazard decision is made in TC, against the table as it stands in that cycle and against the operation in
    EX. If the table compare is registered at the read edge instead, the operation in WB must be compared as well.
 #. The compare with the operation in EX applies only when that operation is older. A new operation in TC always
@@ -135,19 +138,26 @@ float results never share a cycle at the ports.
    for replaying one index in order.
 #. Only the oldest entry of an index that is not in flight may replay, and an entry that waits for a fill only
    after its merge. A younger entry may issue directly behind an older replay. A replay keeps its entry until it
-   leaves EX as a hit, and returns to its own entry if it must wait again, so its ``rsp_id`` is kept.
+   leaves EX as a hit, and returns to its own entry if it must wait again, so its ``rsp_id`` is kept. The RTL,
+   which decides in the stage after the read, lets an atomic entry issue in the cycle after the entry ahead of
+   it issues, and sends it back to its entry if that entry has not retired by its decision. A line write issues
+   only after the entry ahead has retired, because its store-data slot is released when it issues.
 #. The read select takes the fill merge, then the replay, then the input register, choosing the first that may
    issue in the cycle.
-#. Reservation bit 2 marks a float in EX that executes, bit 1 a float in F1 and bit 0 a float in F2. The read
-   select holds an integer atomic, line write or fill merge while bit 2 is set, because its WB cycle would be the
-   float's F3 cycle.
-#. The read select holds an operation while an older float atomic is in TC, or executing in EX, on the same word
-   or on another line of the same index (which the operation may evict). From F1 on, the forwards below deliver
-   the float result in time. This is the least wait that keeps same-word floats at one per three cycles.
+#. Reservation bit 2 marks an atomic in EX that executes, bit 1 an atomic in F1 and bit 0 an atomic in F2. The
+   read select holds a line write or fill merge while bit 2 is set, because its WB cycle would be the atomic's F3
+   cycle. An IADD returns from WB, or from F3 when F2 holds a result that returns from F3 in the next cycle, so
+   the return port takes one result a cycle.
+#. The read select holds an operation while an older atomic is in TC, or executing in EX, on the same word or on
+   another line of the same index (which the operation may evict). From F1 on, the forwards below deliver the
+   result in time. An older IADD on the same word holds only a line write or fill merge, because its result
+   reaches a younger atomic from WB or F2. This is the least wait that keeps same-word integer atomics at one a
+   cycle and same-word floats at one per three cycles.
 #. Data forwards match on the macro address (index and word), and the tag compare decides whether they belong to
    the operation's line. The word select in TC takes the last-write register (the word written at the edge of
-   the operation's own read), WB and F3. The EX operand takes WB and F3. The eviction data takes the same three
-   in TC and WB and F3 again in EX, for every dirty word of the victim. The tag state in TC takes the op in EX and
+   the operation's own read), a line write or fill merge in WB, and F3. The EX operand takes F3, an IADD in F2 and
+   WB, the newest last. The eviction data takes the same three in TC and WB and F3 again in EX, for every dirty
+   word of the victim. The tag state in TC takes the op in EX and
    the tag write that landed at the edge of the read.
 #. ``xb_ready`` is a grant for the next cycle. An operation arrives at the edge that ends a cycle after one in
    which ``xb_ready`` was high, and the bank must take it. ``xb_ready`` for the next cycle is high only when,
@@ -184,12 +194,13 @@ operation is presented to the bank.
    * - Choice turned off
      - Failure found
      - Directed test
-   * - Line write waits for a float on its word
-     - The float result overwrites the younger line write
-     - FADD X.W0 at t, STORE X.W0 at t+1, the word must end with the stored value
-   * - Eviction waits for a float on the victim
-     - The eviction leaves before the float result, and the L2 loses it
-     - FADD X.W0 at t, STORE Y.W0 at t+1 to t+3, then FLUSH
+   * - Line write waits for an atomic on its word
+     - The IADD result from F3 overwrites the younger line write, and the next IADD returns the older value
+     - STORE X at t, IADD Y.W0 at t+1 on an absent Y, fill delivered at t+5, STORE Y.W0 at t+7, IADD Y.W0 at
+       t+10
+   * - Eviction waits for an atomic on the victim
+     - The eviction leaves before the IADD result, and the L2 loses it
+     - STORE X.W0 at t, t+1 and t+4, IADD X.W0 at t+5, STORE Y.W0 at t+6, then FLUSH
    * - Eviction takes forwarded data
      - The eviction carries the macro's old word under the new dirty mask
      - IADD Y.W1 or STORE Y.W0 at t, STORE X.W0 at t+1, then FLUSH
@@ -213,8 +224,12 @@ operation is presented to the bank.
      - IADD X.W0 at t on an absent X with its fill held, STORE X.W0 at t+1, t+2 and t+3. With 16 entries, go on
        with IADD X.W1 under every grant until ``xb_ready`` falls
    * - Reservation register
-     - An integer and a float result meet at the return and write ports
-     - FADD X.W0 at t, IADD X.W1 at t+2
+     - A line write and an atomic result meet at the write port
+     - IADD X.W0 at t on an absent X, fill delivered at t+4, IADD X.W1 at t+7, STORE X.W0 at t+8
+   * - Late return of an integer atomic
+     - An integer and a float result meet at the return port
+     - IADD X.W0 at t and IADD Y.W0 at t+1 on absent lines, fills delivered at t+4 and t+13, FADD Y.W0 at t+15,
+       IADD Y.W1 at t+18
    * - Table match on the index
      - Y takes the index while X's fill is out, and the fill lands on Y
      - IADD X.W0 with a slow fill, IADD Y.W0 five cycles later

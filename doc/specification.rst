@@ -167,9 +167,14 @@ sends no fill of its own. A younger operation behind an older allocation takes t
 An eviction takes, by a forward, the bytes of every older line write or integer atomic on that line that has not
 yet been written into the data macros, so that the L2 always receives the newest bytes.
 
+Entries of one index replay in arrival order. An atomic entry may replay in the cycle after the entry ahead of it
+issues, and it goes back to wait if that entry has not retired by the time it is decided. A line write replays only
+once the entry ahead has retired, because its store-data slot is released when it issues. Replays of one index
+therefore leave one a cycle behind a returned fill.
+
 The bank lowers ``xb_ready`` while the free table entries, or the free store-data slots, are no more than the
 operations that can still arrive. Replays have priority over new operations at the macro reads, so a full table
-always drains.
+always drains, and a new operation finds its index free once the replays ahead of it have left.
 
 Fills return in any order. The L2 sends exactly one fill response for each fill request, and any other response
 is forbidden. The bank drops one whose ID names an entry that is not waiting for a fill, and ``l2_rsp_ready`` stays
@@ -178,17 +183,28 @@ high for it.
 Atomic units
 ~~~~~~~~~~~~
 
-The integer ALU executes one atomic per cycle. A younger atomic on the same word takes the ALU result register as
-its operand in the next cycle, so same-word integer atomics run at one per cycle. The float unit is a three-stage
-pipeline with no forward inside it, so same-word float atomics issue every third cycle.
+The integer ALU executes one atomic per cycle, and the float unit is a three-stage pipeline. Every atomic writes its
+word from the last float stage: an integer result passes the three stages unchanged. Line writes and fill merges
+write one cycle after the execute stage, and a fill merge writes its atomic's word again from the last float stage.
 
-A three-bit reservation register marks the cycles in which float results will need the return port and the
-data-macro write port. An integer atomic, line write or fill merge whose slot is taken waits a cycle. Any
-operation on a word with a float atomic in flight waits for the float result, and so does an eviction of that
-line. Without this a younger line write could reach the macros before the float result and be overwritten.
+A younger atomic on the same word takes the newest result as its operand. The result comes from the ALU in the next
+cycle, from the first float stage when that stage holds an integer result, or from the last float stage. Same-word
+integer atomics therefore run at one per cycle. The float unit has no forward inside it, so same-word float
+atomics issue every third cycle.
 
-Results are written into the data macros one cycle after the ALU. The forward network covers that cycle, so no
-read and write of one macro address in one cycle is relied upon.
+A three-bit reservation register marks the cycles in which atomic results will need the data-macro write port. A
+line write or fill merge whose slot is taken waits a cycle, and an atomic never waits for it. A line write or fill
+merge also waits while an atomic on its index is in the execute stage or the first two float stages. An atomic on
+a word with a float atomic in flight waits until the float result can be forwarded, and an eviction waits for
+every atomic result on the line it evicts. Without this a younger line write could reach the macros before the
+atomic result and be overwritten.
+
+An integer atomic returns its prior value one cycle after the execute stage. When the last float stage returns a
+result in that cycle, the integer atomic returns from the last float stage with its write instead, so the return
+port takes one result a cycle and independent atomics run at one per cycle for every mix of codes.
+
+Every write lands in the data macros one cycle after it leaves the execute stage or the last float stage. The
+forward network covers that cycle, so no read and write of one macro address in one cycle is relied upon.
 
 FLUSH
 ~~~~~
@@ -217,7 +233,9 @@ Edge  Level    Step
 10    top      Return register, ``ret_valid``
 ===== ======== ==============================================================
 
-An integer atomic that hits therefore takes 10 cycles and a float atomic 12, against the limit of 14.
+An integer atomic that hits therefore takes 10 cycles and a float atomic 12, against the limit of 14. An integer
+atomic that executes two cycles after a float atomic in the same bank, or two cycles after an integer atomic that
+returned this way, returns from the last float stage and takes 12.
 
 Throughput
 ----------

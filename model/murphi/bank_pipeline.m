@@ -3,8 +3,8 @@
 -- Design choices under check. The run script builds a copy with one of them
 -- false and expects the verifier to report an error.
 const
-  STORE_WAITS_FLOAT: true;
-  EVICT_WAITS_FLOAT: true;
+  STORE_WAITS_ATOMIC: true;
+  EVICT_WAITS_ATOMIC: true;
   EVICT_FORWARD: true;
   MISS_WINDOW: true;
   REPLAY_AGE: true;
@@ -13,6 +13,7 @@ const
   EARLY_READY: true;
   READY_COUNTS_GRANT: true;
   RESERVATION: true;
+  LATE_RETURN: true;
   INDEX_MATCH: true;
   LOW_IN_TAG: true;
 
@@ -84,7 +85,8 @@ type
     victim_data: words_t;
   end;
 
-  -- result registers: integer result, float stages, and the last write
+  -- result registers: integer result, float stages, and the last write. Every
+-- atomic passes the float stages and writes its word from F3.
   result_t: record
     valid: boolean;
     kind: kind_t;
@@ -192,9 +194,15 @@ begin
   return op;
 end;
 
+-- Line writes and fill merges write from WB, atomics from F3
 function writes_port(kind: kind_t): boolean;
 begin
-  return kind = STORE | kind = IADD | kind = MERGE;
+  return kind = STORE | kind = MERGE;
+end;
+
+function atomic(kind: kind_t): boolean;
+begin
+  return kind = IADD | kind = FADD;
 end;
 
 function any(mask: flags_t): boolean;
@@ -212,12 +220,15 @@ begin
   return INDEX_MATCH | a = b;
 end;
 
--- A float atomic that may still write its word: in TC, or in EX about to execute
-function float_blocks(op: op_t; line: line_t; mask: flags_t): boolean;
+-- An older atomic that may still write its word: in TC, or in EX about to
+-- execute. An IADD hands its result to a younger atomic on its word from WB or
+-- from F2, so it holds only line writes, fill merges and evictions.
+function atomic_blocks(older: op_t; kind: kind_t; line: line_t; mask: flags_t): boolean;
 begin
-  if op.kind != FADD then return false; end;
-  if op.line != line then return EVICT_WAITS_FLOAT; end;
-  if !overlap(op.mask, mask) then return false; end;
+  if !atomic(older.kind) then return false; end;
+  if older.line != line then return EVICT_WAITS_ATOMIC; end;
+  if !overlap(older.mask, mask) then return false; end;
+  if older.kind = IADD & atomic(kind) then return false; end;
   return true;
 end;
 
@@ -232,21 +243,21 @@ begin
   else
     mask := op.mask;
   end;
-  if op.kind = STORE & !STORE_WAITS_FLOAT then
-    -- a naive line write still waits for a float it would evict
+  if op.kind = STORE & !STORE_WAITS_ATOMIC then
+    -- a naive line write still waits for an atomic it would evict
     if tc.valid then
-      if tc.op.kind = FADD & tc.op.line != op.line & EVICT_WAITS_FLOAT then return false; end;
+      if atomic(tc.op.kind) & tc.op.line != op.line & EVICT_WAITS_ATOMIC then return false; end;
     end;
     if ex.valid then
-      if ex.op.kind = FADD & ex.decision = GO & ex.op.line != op.line & EVICT_WAITS_FLOAT then return false; end;
+      if atomic(ex.op.kind) & ex.decision = GO & ex.op.line != op.line & EVICT_WAITS_ATOMIC then return false; end;
     end;
     return true;
   end;
   if tc.valid then
-    if float_blocks(tc.op, op.line, mask) then return false; end;
+    if atomic_blocks(tc.op, op.kind, op.line, mask) then return false; end;
   end;
   if ex.valid then
-    if ex.decision = GO & float_blocks(ex.op, op.line, mask) then return false; end;
+    if ex.decision = GO & atomic_blocks(ex.op, op.kind, op.line, mask) then return false; end;
   end;
   return true;
 end;
@@ -375,6 +386,8 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
     hit: boolean;
     wait: boolean;
     port: 0 .. 2;
+    returned: 0 .. 2;
+    late: boolean;
     next_tc: tc_t;
     next_ex: ex_t;
     next_wb: result_t;
@@ -393,22 +406,29 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
   begin
     -- Check returns and the write port
     port := 0;
+    returned := 0;
     clear_result(next_write);
     if wb.valid then
       if wb.returns then
         assert wb.old = wb.expect "integer atomic returned a wrong prior value";
+        returned := returned + 1;
       end;
-      if any(wb.mask) then
+      if writes_port(wb.kind) & any(wb.mask) then
         port := port + 1;
         next_write := wb;
       end;
     end;
     if f3.valid then
-      assert f3.old = f3.expect "float atomic returned a wrong prior value";
+      if f3.returns then
+        assert f3.old = f3.expect "atomic returned a wrong prior value from F3";
+        cover "integer atomic returns with its write" f3.kind = IADD;
+        returned := returned + 1;
+      end;
       port := port + 1;
       next_write := f3;
     end;
-    assert port <= 1 "integer and float results meet at the return and write ports";
+    assert port <= 1 "two writes meet at the write port";
+    assert returned <= 1 "two results meet at the return port";
 
     -- Tag compare: forward tag state and data, then decide
     undefine next_ex;
@@ -435,8 +455,10 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
         end;
       end;
       if wb.valid then
-        for w: word_t do
-          if wb.mask[w] then data[w] := wb.data[w]; end;
+        if writes_port(wb.kind) then
+          for w: word_t do
+            if wb.mask[w] then data[w] := wb.data[w]; end;
+          end;
         end;
       end;
       if f3.valid then
@@ -537,7 +559,7 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
         if EVICT_FORWARD then
           for w: word_t do
             if wb.valid then
-              if wb.mask[w] & ex.victim_mask[w] then
+              if writes_port(wb.kind) & wb.mask[w] & ex.victim_mask[w] then
                 cover "eviction takes a word from WB" victim_data[w] != wb.data[w];
                 victim_data[w] := wb.data[w];
               end;
@@ -573,33 +595,47 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
           operand := 0;
           if op.kind != STORE then
             operand := ex.operand;
-            if wb.valid then
-              if wb.mask[op.word] then
-                cover "operand taken from the ALU result register" wb.kind = IADD & operand != wb.data[op.word];
-                operand := wb.data[op.word];
-              end;
-            end;
             if f3.valid then
               if f3.mask[op.word] then
                 cover "operand taken from the float result" operand != f3.data[op.word];
                 operand := f3.data[op.word];
               end;
             end;
+            if f2.valid then
+              if f2.kind = IADD & f2.mask[op.word] then
+                cover "operand taken from an integer result in F2" operand != f2.data[op.word];
+                operand := f2.data[op.word];
+              end;
+            end;
+            if wb.valid then
+              if wb.mask[op.word] then
+                cover "operand taken from the ALU result register" wb.kind = IADD & operand != wb.data[op.word];
+                operand := wb.data[op.word];
+              end;
+            end;
           end;
-          if op.kind = FADD then
+
+          -- An atomic writes from F3. An IADD returns from WB, or from F3 when
+          -- the result now in F2 returns from F3 in the cycle after this one.
+          late := op.kind = FADD;
+          if op.kind = IADD & LATE_RETURN & f2.valid then
+            late := f2.returns;
+          end;
+          if atomic(op.kind) then
             next_f1.valid := true;
-            next_f1.kind := FADD;
+            next_f1.kind := op.kind;
             next_f1.mask := op.mask;
             for w: word_t do next_f1.data[w] := op.id; end;
-            next_f1.returns := true;
+            next_f1.returns := late;
             next_f1.old := operand;
             next_f1.expect := op.expect;
-          else
+          end;
+          if op.kind != FADD then
             next_wb.valid := true;
             next_wb.kind := op.kind;
             next_wb.mask := op.mask;
             for w: word_t do next_wb.data[w] := op.id; end;
-            next_wb.returns := op.kind = IADD;
+            next_wb.returns := op.kind = IADD & !late;
             if op.kind = IADD then
               next_wb.old := operand;
               next_wb.expect := op.expect;
@@ -668,6 +704,8 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
         op.replay := true;
         op.entry := e;
         if can_issue(op) then
+          cover "replay issued directly behind an older replay"
+                exists k: entry_t do table[k].state = ISSUED & table[k].op.id < op.id end;
           next_tc.valid := true;
           next_tc.op := op;
           table[e].state := ISSUED;
@@ -677,7 +715,8 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
     if !next_tc.valid & input_count > 0 then
       cover "line write held by a float on its word" input[0].kind = STORE & !can_issue(input[0])
             & !(RESERVATION & reservation[2]);
-      cover "integer atomic held by the reservation register" input[0].kind = IADD & reservation[2];
+      cover "line write held by the reservation register" input[0].kind = STORE & reservation[2]
+            & ex.op.line = input[0].line & !overlap(ex.op.mask, input[0].mask);
       cover "new op held by a replay" e < NENTRY;
       if can_issue(input[0]) then
         next_tc.valid := true;
@@ -709,7 +748,7 @@ ruleset choice: 0 .. NCHOICE; deliver: 0 .. NENTRY do
     reservation[1] := reservation[2];
     reservation[2] := false;
     if next_ex.valid then
-      if next_ex.op.kind = FADD & next_ex.decision = GO then reservation[2] := true; end;
+      if atomic(next_ex.op.kind) & next_ex.decision = GO then reservation[2] := true; end;
     end;
 
     -- Input register and skid entries
