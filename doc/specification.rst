@@ -187,10 +187,10 @@ The integer ALU executes one atomic per cycle, and the float unit is a three-sta
 word from the last float stage: an integer result passes the three stages unchanged. Line writes and fill merges
 write one cycle after the execute stage, and a fill merge writes its atomic's word again from the last float stage.
 
-A younger atomic on the same word takes the newest result as its operand. The result comes from the ALU in the next
-cycle, from the first float stage when that stage holds an integer result, or from the last float stage. Same-word
-integer atomics therefore run at one per cycle. The float unit has no forward inside it, so same-word float
-atomics issue every third cycle.
+A younger atomic on the same word takes the newest result as its operand in its execute stage, from the ALU result
+register, from an integer result in the second float stage, or from the float result register. Same-word integer
+atomics therefore run at one per cycle. The float unit has no forward inside it, so same-word float atomics issue
+every third cycle.
 
 A three-bit reservation register marks the cycles in which atomic results will need the data-macro write port. A
 line write or fill merge whose slot is taken waits a cycle, and an atomic never waits for it. A line write or fill

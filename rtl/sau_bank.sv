@@ -232,8 +232,8 @@ module sau_bank (
   logic [1:0]   decide_kind;
   logic [31:0]  decide_old;
   logic         decide_forward;
-  logic         decide_alu_forward;
   logic         decide_first_forward;
+  logic         decide_last_forward;
   logic [31:0]  decide_write_mask;
   logic         evict_possible;
   logic         evict_push;
@@ -315,8 +315,8 @@ module sau_bank (
     .decide_kind          (decide_kind),
     .decide_old           (decide_old),
     .decide_forward       (decide_forward),
-    .decide_alu_forward   (decide_alu_forward),
     .decide_first_forward (decide_first_forward),
+    .decide_last_forward  (decide_last_forward),
     .decide_write_mask    (decide_write_mask),
     .insert               (insert),
     .insert_need_fill     (insert_need_fill),
@@ -355,8 +355,8 @@ module sau_bank (
     .decide_entry         (read_entry),
     .decide_lane          (read_lane),
     .decide_forward       (decide_forward),
-    .decide_alu_forward   (decide_alu_forward),
     .decide_first_forward (decide_first_forward),
+    .decide_last_forward  (decide_last_forward),
     .decide_write_data    (read_data),
     .decide_write_mask    (decide_write_mask),
     .flush_done           (flush_done),

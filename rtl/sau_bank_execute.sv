@@ -17,8 +17,8 @@ module sau_bank_execute (
   input  logic [2:0]   decide_entry,
   input  logic [2:0]   decide_lane,
   input  logic         decide_forward,
-  input  logic         decide_alu_forward,
   input  logic         decide_first_forward,
+  input  logic         decide_last_forward,
   input  logic [255:0] decide_write_data,
   input  logic [31:0]  decide_write_mask,
 
@@ -73,6 +73,9 @@ module sau_bank_execute (
   logic [2:0]  execute_entry;
   logic [2:0]  execute_lane;
   logic        execute_forward;
+  logic        execute_first;
+  logic        execute_last;
+  logic        execute_macro;
   logic [31:0] execute_write_mask;
   logic        execute_clk;
 
@@ -102,6 +105,9 @@ module sau_bank_execute (
     execute_entry <= decide_entry;
     execute_lane <= decide_lane;
     execute_forward <= decide_forward;
+    execute_first <= decide_first_forward;
+    execute_last <= decide_last_forward;
+    execute_macro <= !decide_forward && !decide_first_forward && !decide_last_forward;
     execute_write_data <= decide_write_data;
     execute_write_mask <= decide_write_mask;
   end
@@ -120,12 +126,17 @@ module sau_bank_execute (
   // Atomic units, with the newest result of the word as old value
   //-------------------------------------------------------------------------------------------------
 
-  logic [31:0] forward_value;
+  logic [31:0] alu_result;
+  logic [31:0] integer_result;
   logic [31:0] result_value;
   logic [31:0] old_value;
   logic [31:0] integer_new;
 
-  assign old_value = execute_forward ? forward_value : execute_old;
+  // Select the operand with one-hot flip-flops, so that no select passes another multiplexer
+  assign old_value = ({32{execute_forward}} & alu_result)
+                     | ({32{execute_first}} & integer_result)
+                     | ({32{execute_last}} & result_value)
+                     | ({32{execute_macro}} & execute_old);
 
   sau_bank_alu u_alu (
     .op        (execute_op),
@@ -142,7 +153,6 @@ module sau_bank_execute (
   logic [2:0]  float_entry;
   logic [2:0]  float_lane;
   logic        float_return;
-  logic [31:0] integer_value;
 
   // Take every atomic through the float stages, so that every atomic writes its word at the same stage. An
   // integer atomic returns from this stage, or with its write when the last float stage returns in this cycle.
@@ -155,7 +165,7 @@ module sau_bank_execute (
     .start          (integer_done || float_start),
     .start_integer  (execute_integer),
     .start_returns  (!execute_integer || float_return),
-    .integer_value  (integer_new),
+    .integer_value  (alu_result),
     .op             (execute_op),
     .old_value      (old_value),
     .operand        (execute_operand),
@@ -166,7 +176,6 @@ module sau_bank_execute (
     .start_line     (execute_line),
     .stage1_valid   (float_valid[1]),
     .stage1_integer (float_integer),
-    .stage1_value   (integer_value),
     .stage1_index   (float_index[1]),
     .stage1_word    (float_word[1]),
     .stage1_line    (float_line[1]),
@@ -174,6 +183,7 @@ module sau_bank_execute (
     .stage2_index   (float_index[2]),
     .stage2_word    (float_word[2]),
     .stage2_line    (float_line[2]),
+    .stage2_value   (integer_result),
     .result_new     (float_new),
     .result_returns (float_returns),
     .result_old     (float_old),
@@ -194,20 +204,18 @@ module sau_bank_execute (
   // Keep the new value for the forward and for the write
   //-------------------------------------------------------------------------------------------------
 
-  // Load the forward source that the lookup chose, so that the operand multiplexer keeps two inputs and the
-  // ALU output passes only the last multiplexer
-  logic forward_clk;
+  logic alu_clk;
   logic result_clk;
 
-  sau_clock_gate u_forward_gate (
+  sau_clock_gate u_alu_gate (
     .clk         (clk),
-    .enable      (decide_forward),
+    .enable      (integer_done),
     .test_enable (scan_en),
-    .gated_clk   (forward_clk)
+    .gated_clk   (alu_clk)
   );
 
-  always_ff @(posedge forward_clk) begin
-    forward_value <= decide_alu_forward ? integer_new : decide_first_forward ? integer_value : float_new;
+  always_ff @(posedge alu_clk) begin
+    alu_result <= integer_new;
   end
 
   sau_clock_gate u_result_gate (

@@ -18,7 +18,6 @@ module sau_bank_float (
   input  logic [19:0] start_line,
   output logic        stage1_valid,
   output logic        stage1_integer,
-  output logic [31:0] stage1_value,
   output logic [6:0]  stage1_index,
   output logic [2:0]  stage1_word,
   output logic [19:0] stage1_line,
@@ -26,6 +25,7 @@ module sau_bank_float (
   output logic [6:0]  stage2_index,
   output logic [2:0]  stage2_word,
   output logic [19:0] stage2_line,
+  output logic [31:0] stage2_value,
   output logic [31:0] result_new,
   output logic        result_returns,
   output logic [31:0] result_old,
@@ -145,7 +145,8 @@ module sau_bank_float (
 
   assign shift = (difference > 8'd27) ? 5'd27 : difference[4:0];
 
-  // Register stage 1, which also carries the result of an integer atomic to the write slot
+  // Register stage 1, which also carries an integer atomic to the write slot. Its result is in integer_value
+  // while it is in this stage.
   logic        stage1_returns;
   logic        stage1_direct;
   logic [31:0] stage1_direct_value;
@@ -179,7 +180,6 @@ module sau_bank_float (
   always_ff @(posedge stage1_clk) begin
     stage1_integer <= start_integer;
     stage1_returns <= start_returns;
-    stage1_value <= integer_value;
     stage1_direct <= !is_add || special;
     stage1_direct_value <= is_add ? special_value : extreme;
     stage1_sign <= larger[31];
@@ -256,7 +256,7 @@ module sau_bank_float (
   always_ff @(posedge stage2_clk) begin
     stage2_returns <= stage1_returns;
     stage2_direct <= stage1_direct;
-    stage2_direct_value <= stage1_integer ? stage1_value : stage1_direct_value;
+    stage2_direct_value <= stage1_integer ? integer_value : stage1_direct_value;
     stage2_sign <= stage1_sign;
     stage2_exponent <= stage1_exponent;
     stage2_sum <= stage1_near ? {1'b0, near_difference} : far_sum;
@@ -348,6 +348,7 @@ module sau_bank_float (
       result_new = {stage2_sign, exponent[7:0], fraction};
   end
 
+  assign stage2_value = stage2_direct_value;
   assign result_returns = stage2_returns;
   assign result_old = stage2_old;
   assign result_entry = stage2_entry;

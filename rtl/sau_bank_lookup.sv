@@ -81,8 +81,8 @@ module sau_bank_lookup (
   output logic [1:0]   decide_kind,
   output logic [31:0]  decide_old,
   output logic         decide_forward,
-  output logic         decide_alu_forward,
   output logic         decide_first_forward,
+  output logic         decide_last_forward,
   output logic [31:0]  decide_write_mask,
   output logic         insert,
   output logic         insert_need_fill,
@@ -384,10 +384,10 @@ module sau_bank_lookup (
   assign decide_execute = read_go && executes;
   assign decide_kind = read_line_write ? KIND_LINE : floating ? KIND_FLOAT : KIND_INTEGER;
   assign decide_old = merged[32 * read_word +: 32];
-  assign decide_forward = integer_forward || stage1_forward
-                          || (float_valid[2] && same_float1 && (float_word[2] == read_word));
-  assign decide_alu_forward = integer_forward;
+  assign decide_forward = integer_forward;
   assign decide_first_forward = stage1_forward;
+  assign decide_last_forward = float_valid[2] && same_float1 && (float_word[2] == read_word) && !integer_forward
+                               && !stage1_forward;
 
   // An atomic writes only its word, from the last float stage, and a fill merge first writes the bytes that are
   // not dirty
