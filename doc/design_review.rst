@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no part in it, and a later change of
-the interface between the top and the bank was reviewed in the same way. Each finding below was
+The plan was reviewed twice against the requirements by reviewers who had no part in it, and two later changes
+were reviewed in the same way: the interface between the top and the bank, and the throughput repairs to the bank
+queues, the atomic write stage and the table's replays. Each finding below was
 shown with a concrete failing case. The table gives the case, its severity, the fix now in the specification, and
 the test or run that covers it. Runs of the top-level testbench are named ``test=NAME``, and runs of the bank's
 own testbench ``bank:NAME``.
@@ -210,3 +211,87 @@ corrupted data, deadlocked or missed a throughput figure. The faults found were 
      - risk
      - Hold repair after the tree and after global routing at the top.
      - Sign-off of the rebuilt top (not yet run)
+
+Review of the throughput repairs
+--------------------------------
+
+The change deepened the top's bank queues from 10 to 16 entries, made every atomic write its word from the last
+float stage with an operand forward from three sources, and let an atomic table entry replay in the cycle after
+the entry ahead of it issues (see the specification, sections "Bank queues", "Atomic units" and "Hazards"). Both
+testbenches were run on the change and passed every run. The bank testbench was also run from 60 further random
+seeds in a variant that puts every operation on two indices and two words, eight of them with counters bound into
+the table and the execute stage. The queue-depth derivation was recomputed with a cycle model of the issue stage, the pack
+and the queues, which gives 271 cycles for the 2,560-texel column at ``x`` 1,536 with 10 entries, as the rates run
+measured before the change. No case lost or corrupted data, deadlocked or missed a throughput figure. The faults
+found are in a testbench check and in the floorplan document, and the timing of the larger queues is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The bank testbench's ``test=vectors`` is run where ``tests/cases/bank/atomics.hex`` cannot be read (from
+       another directory, or with the file missing or empty). The bench prints ``ERROR cycle 0: no vectors read``
+       and ``0 reference results checked``, and then ``BENCH PASS``, because the error count is set to zero after
+       the file is read. Shown in simulation.
+     - minor
+     - proposed: clear the counters before the file is read, and fail ``test=vectors`` when no vector was read.
+     - none yet
+   * - R4-2
+     - The floorplan document, section "Scan", still gives the top 13,452 flip-flops and chains of 2,304. With the
+       4,030 flip-flops of the deeper queues and about 54 more in each bank, the 18 chains hold about 45,700
+       flip-flops, or about 2,540 a chain. The flow sizes each top segment from the counts at placement, so every
+       chain stays below 3,000, but the table no longer matches the design.
+     - minor
+     - proposed: take the counts and the chain table again from the next top synthesis and placement.
+     - ``scripts/check_floorplan.tcl`` (chain limit) on the next placed top
+   * - R4-3
+     - Timing of the deeper queues. The refill select of the head register grows from a 9-way to a 15-way
+       one-hot select of 166 bits, behind the top's copy of ``xb_ready`` through the pop, and each insert port now
+       loads five body entries instead of three, behind the pack's outputs and the merge. No timing has been run
+       on the changed top or bank, so no slack can be given for the queue paths, the pack's ``pk_out_*`` budget or
+       the bank's longer decision path (the table's early release now follows ``pick_issue``).
+     - risk
+     - proposed: synthesize and place the top and the bank on this RTL and time them before the next rebudget.
+     - none yet
+   * - R4-4
+     - Queue depth. The surplus table of the specification, section "Bank queues", was recomputed for every
+       line-aligned R32 column at the four widths, and agrees. The cycle model needs 14 entries for the column at
+       ``x`` 1,536 of 2,560 texels (13 give 257 cycles and 14 give 256). With 16 entries no column whose surplus is
+       11 or less loses a cycle, and only columns at 3,840 texels exceed their most loaded bank (264 cycles against
+       262), as the specification states.
+     - case
+     - None needed.
+     - ``test=rates`` (every checked column within its limit, 2.000 to 2.070 cycles a store)
+   * - R4-5
+     - Same-word atomics on every forward source. Word 5 of a resident line takes IADD, IADD, FADD and XOR with
+       gaps of 0 to 3 cycles between them, then a line write or an IADD on another line of its index (an eviction),
+       then IADD again, in 32 rounds. The operand came from the ALU result register 16 times, from the integer
+       result in the second float stage 16 times and from the float result register 43 times, and every returned
+       value, eviction and the final L2 were right. An integer in execute while a result leaves the last float
+       stage returns two cycles later from that stage, so the return port takes one result a cycle, and a line
+       write waits until every atomic on its index has left the last float stage, so the write port never takes
+       two writes.
+     - case
+     - None needed.
+     - ``bank:hazards``, ``bank:streams`` (30 late integer returns), ``test=rates`` (one same-word integer a
+       cycle, one float in three, latency 12). The 32 rounds were a throwaway run and are not committed.
+   * - R4-6
+     - Early replay. Entry A is an atomic replay that misses again and is rearmed, and B behind it, released by
+       A's issue, issues later and is sent back to wait. In the narrowed random runs B was sent back in the same
+       cycle as A's fill was picked, up to 5 times a run. B is then ready at once and issues behind the fill
+       merge, and the check at its decision still stops it until A has retired. Every run passed.
+     - case
+     - None needed.
+     - none yet in the committed runs, which never reach the same-cycle case
+   * - R4-7
+     - Line writes to other indices behind an atomic that waits 300 cycles for its fill. 40 line writes were
+       accepted in 97 cycles, two in every five, as the integration notes state.
+     - case
+     - None needed.
+     - none yet (a throwaway run of the bank testbench, not committed)
