@@ -569,7 +569,8 @@ Plusargs                         What it covers
 ``+test=table``                  Misses one at a time with fills held, 24 slow misses, 24 operations on one index,
                                  line writes behind a miss, column line writes behind 14 slow misses, mixed misses
 ``+test=rate``                   Rates and latencies of hits, after both store-data slots were used
-``+test=streams``                Atomic streams with fills of 4 cycles, each held to a rate (see below)
+``+test=streams``                Atomic streams with fills of 4 cycles, each held to a rate, and same-word chains
+                                 from a miss on five table entries (see below)
 ``+test=random +seed=1`` to      Random traffic over 20 lines with FLUSH, the unused code and four link behaviours
 ``+test=random +seed=4``
 ================================ ==================================================================================
@@ -617,7 +618,7 @@ leave a skid entry valid.
 Results
 ~~~~~~~
 
-Every run but the streams run passes. The rate run accepted 64 independent integer atomics in 64 cycles, 32 same-word integer
+Every run passes. The rate run accepted 64 independent integer atomics in 64 cycles, 32 same-word integer
 atomics in 32, 48 line writes in 48 and 32 independent float atomics in 32, and returned 25 same-word float
 atomics in 73 cycles against a limit of 73. Every run prints a ``port:`` line with its transfers, the
 operations that arrived after ``xb_ready`` fell, the edges at which an operation was held without a grant, and
@@ -628,24 +629,34 @@ The streams run warms 16 lines and then sends, with every fill answered after 4 
 presented under every grant, the streams of the table. Independent atomics are counted at acceptance, as in the
 rate run. Same-word streams are counted from their first result, which follows the fill, to their last. The
 line-write stream is a resident word whose 17th operation is a line write to another line of its index, and it
-is counted from the first result after the write. On the present RTL the run fails all five.
+is counted from the first result after the write.
+
+The run ends with five chains of five integer atomics on one word of an absent line. Before each chain, misses
+with fills of 300 cycles are parked on the table entries below its head, so that the chain's miss takes entry 1,
+4, 8, 9 or 11 and the four atomics behind it take the next entries. The run checks from the fill request that the
+miss took that entry. Each replay must leave in the cycle after the one ahead of it (the specification,
+Hazards), so an entry that is released late costs a cycle, and a chain that takes six cycles fails.
 
 ===================================================== =============== ========== ==============
 Stream                                                Measured        Limit      Counted at
 ===================================================== =============== ========== ==============
-64 independent atomics, two integer then two float    92 cycles       64 cycles  acceptance
-64 integer atomics on one word of an absent line      2.000           1.000      results
-48 integer atomics after a line write on the index    2.000           1.000      results
-64 integer atomics, eight words of an absent line     2.000           1.000      results
-32 FADD, FMIN and FMAX on one word of an absent line  3.742           3.000      results
+64 independent atomics, two integer then two float    64 cycles       64 cycles  acceptance
+64 integer atomics on one word of an absent line      1.000           1.000      results
+48 integer atomics after a line write on the index    1.000           1.000      results
+64 integer atomics, eight words of an absent line     1.000           1.000      results
+32 FADD, FMIN and FMAX on one word of an absent line  3.000           3.000      results
+5 integer atomics from a miss on each of five entries 1.000           1.000      results
 ===================================================== =============== ========== ==============
 
 Same-word figures are in cycles a result.
 
-The sign-off tool's checks of the bank (``signoff run signoff/sau_bank.toml --only bench,mutants,coverage``, on
-the testbench of commit 4522032) passed the bench, reached 100% of lines (508) and of branches (298), and caught 29
-of 30 mutants over all modules and 19 of 20 in control logic. The two survivors are listed under Surviving
-mutants.
+The sign-off tool's bench and mutant checks of the bank passed the bench and caught 30 of 30 mutants over all
+modules and 20 of 20 in control logic, with one more in each proved equivalent to the design::
+
+    signoff run signoff/sau_bank.toml --only lock,design,bench,mutants
+
+The coverage check was not run on this bench. On the testbench of commit 4522032 it reached 100% of lines (508)
+and of branches (298).
 
 Limits of the bank testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

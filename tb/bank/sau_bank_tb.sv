@@ -1727,7 +1727,11 @@ module sau_bank_tb;
     logic [26:0] cold;
     int first;
     logic [3:0] op;
+    longint start;
+    int heads [5];
+    string what;
 
+    heads = '{1, 4, 8, 9, 11};
     set_link(100, 2, 10, 0);
     /*verilator unroll_disable*/
     for (int k = 0; k < 16; k++) begin
@@ -1790,6 +1794,37 @@ module sau_bank_tb;
     end
     wait_idle("same-word float atomics from a miss");
     check_results("same-word float atomics from a miss", first, op_tags, 3000);
+
+    // Run a same-word chain from a miss on each entry in heads, with slow misses parked on the entries below it.
+    // Each atomic must replay in the cycle after the one ahead of it, which needs its entry released on time.
+    foreach (heads[round]) begin
+
+      // Park the misses
+      set_link(100, 300, 300, 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < heads[round]; k++) begin
+        send_atomic(OP_IADD, make_line(18'h0_E200 + 18'(16 * round + k), 7'(7 * k + 3), 2'(k)), k % 8, 32'h1);
+      end
+      start = cycle;
+      while (fills_outstanding < heads[round] && cycle - start < 200)
+        step(1);
+      if (fills_outstanding < heads[round])
+        fail($sformatf("%0d slow misses: %0d fill requests within 200 cycles", heads[round], fills_outstanding));
+
+      // Send the chain
+      set_link(100, 4, 4, 0);
+      cold = make_line(18'h0_E110 + 18'(round), 7'd100, 2'(round));
+      first = op_tags;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++) begin
+        send_atomic(4'(3 + k % 9), cold, 6, integer_operand(sequence_state));
+      end
+      what = $sformatf("same-word integer atomics from a miss on entry %0d", heads[round]);
+      wait_idle(what);
+      if (fill_line[heads[round]] != cold)
+        fail($sformatf("%s: the miss of line %07h did not take its entry", what, cold));
+      check_results(what, first, op_tags, 1000);
+    end
     flush_and_compare("streams");
   endtask
 
