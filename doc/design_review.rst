@@ -240,8 +240,8 @@ found are in a testbench check and in the floorplan document, and the timing of 
        and ``0 reference results checked``, and then ``BENCH PASS``, because the error count is set to zero after
        the file is read. Shown in simulation.
      - minor
-     - proposed: clear the counters before the file is read, and fail ``test=vectors`` when no vector was read.
-     - none yet
+     - The counters are cleared before the file is read, so the error stands and every run fails without it.
+     - ``bank:vectors`` run from a folder without the file (``BENCH FAIL``)
    * - R4-2
      - The floorplan document, section "Scan", still gives the top 13,452 flip-flops and chains of 2,304. With the
        4,030 flip-flops of the deeper queues and about 54 more in each bank, the 18 chains hold about 45,700

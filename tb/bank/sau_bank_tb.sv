@@ -1956,6 +1956,8 @@ module sau_bank_tb;
       void'(next_random(link_state));
     end
 
+    cycle = 0;
+    errors = 0;
     for (int k = 0; k < 8192; k++) begin
       vectors[k] = 0;
     end
@@ -1966,8 +1968,6 @@ module sau_bank_tb;
     if (vector_count == 0)
       fail("no vectors read from tests/cases/bank/atomics.hex");
 
-    cycle = 0;
-    errors = 0;
     finished = 1'b0;
     group_count = 0;
     owed_count = 0;
