@@ -29,8 +29,9 @@ proc repair_hold {{setup_floor 0}} {
   set_dont_use $dont_use_cells
 }
 
-# Delay cells, the longer first, for hold misses at load pins, and the most of them on one pin
-set hold_load_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+# Delay cells, the longer first, for hold misses at load pins, and the most of them on one pin. The plain buffer
+# comes last, for a pin whose setup slack is too small for a delay cell.
+set hold_load_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set hold_load_rounds 4
 
 # Put a delay cell ahead of the load pin of each hold miss that repair_timing left (RSZ-0064), one at a time.
@@ -39,16 +40,30 @@ set hold_load_rounds 4
 # u_link.tail_id[3] (hold -43.0 ps at FF) and the long path into response_live (setup -0.3 ps at SS). A cell at
 # the load pin delays that endpoint alone. It stands only if hold at the pin improves, the pin's setup slack at
 # SS stays at or above the floor (or its slack before, if lower), and so does the design's worst setup slack.
-proc repair_hold_at_loads {setup_floor} {
+# A caller may give a margin of its own and the start points to search from. Both corners are searched, because
+# sign-off checks hold at SS too.
+proc repair_hold_at_loads {setup_floor {margin ""} {from ""}} {
   global hold_margin hold_load_cells hold_load_rounds
+  if {$margin eq ""} {
+    set margin $hold_margin
+  }
+  set search {}
+  if {$from ne ""} {
+    set search [list -from $from]
+  }
   set block [ord::get_db_block]
   set added 0
   set tried {}
   for {set round 0} {$round < $hold_load_rounds} {incr round} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$hold_margin - 0.05}]] {
-      lappend ends [get_full_name [get_property $path endpoint]]
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths {*}$search -path_delay min -corner $corner -group_path_count 200 \
+          -endpoint_path_count 1 -slack_max [expr {$margin - 0.05}]] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[lsearch -exact $ends $end] < 0} {
+          lappend ends $end
+        }
+      }
     }
     set round_added 0
     foreach end $ends {
@@ -57,7 +72,7 @@ proc repair_hold_at_loads {setup_floor} {
       }
       set pin [get_pins $end]
       set hold_before [get_property $pin slack_min]
-      if {![string is double -strict $hold_before] || $hold_before >= $hold_margin} {
+      if {![string is double -strict $hold_before] || $hold_before >= $margin} {
         continue
       }
       set setup_before [get_property $pin slack_max]

@@ -35,6 +35,18 @@ if {![info exists global_route_repair] || $global_route_repair} {
     repair_timing -setup {*}$setup_repair_options
   }
   repair_hold
+
+  # Give hold from the input ports a wider margin. Their first flip-flops can sit far from the port buffer, and
+  # global-route parasitics overstate such a wire's delay: in run bank-21, scan_in[1] into a table flip-flop read
+  # +21.8 ps of hold at SS here and -5.4 ps after extraction, and l2_rsp_id[3] into u_link.tail_live +2.7 and
+  # -5.7 ps at FF.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+  repair_hold_at_loads 0 25 [all_inputs -no_clocks]
+  set_dont_use $dont_use_cells
+
+  # Repair slews again, because setup repair may take out buffers that the first pass put in: in run bank-21 it
+  # left 90 loads on one BUFx5, whose pins read 392 ps at SS after routing against the limit of 320
+  repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement {*}$legalize_options
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

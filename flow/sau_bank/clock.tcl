@@ -14,5 +14,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # Clock each register file from a buffer beside the nearest leaf of the flip-flops' tree
 attach_macro_clocks $register_file_clocks
 
-# Split the clock nets whose flip-flops spread over more than 50 um, or sit alone on a trunk net
-split_long_leaves 50 BUFx8_ASAP7_75t_L
+# Split the clock nets whose flip-flops spread over more than 30 um, or sit alone on a trunk net
+# At 50 um, a leaf of 16 skid flip-flops spread over 8 by 27 um stayed whole in run bank-21, and its far clock pin
+# read 68.1 ps at TT against the limit of 60.
+split_long_leaves 30 BUFx8_ASAP7_75t_L
