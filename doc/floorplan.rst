@@ -335,7 +335,8 @@ bank. The height is four banks, three bank channels of 2.736 um (each bank's ori
 period), the 5.4 um pack channel, the pack and the core margins, which reach 393.3 um, rounded up to a whole row
 at 393.39 um. The die then covers 86,757 um2, against the goal of at most 105,000 um2.
 
-**Spine.** The top's own logic measured 7,457 um2 at synthesis with 13,452 flip-flops. In run top-11 the placer
+**Spine.** The top's own logic measured 9,061 um2 at synthesis with 17,488 flip-flops (7,457 um2 and 13,452
+flip-flops before the bank queues grew to 16 entries; the placement figures below are of that smaller design). In run top-11 the placer
 left the 54 um crossbar band between ``u_bank1`` and ``u_bank2`` nearly empty and drew the merge, the queues and
 the collector into the spine, toward the request pins and the pack. The band is therefore gone. On this die the
 top's logic took 9,003 um2 at placement, 29.3% of the 30,713 um2 of rows that the partitions leave (run
@@ -489,7 +490,7 @@ by location after global placement. A level's flip-flops are cut into slabs alon
 chain, and each slab is walked in 5.4 um bands in alternate directions. The chains invert at every SDFH, because
 the scan flip-flops have only a QN output.
 
-The top's own logic has 13,452 flip-flops, which four chains cannot hold within the 3,000 limit. The top therefore
+The top's own logic has 17,488 flip-flops, which four chains cannot hold within the 3,000 limit. The top therefore
 keeps chains 0 to 3 for its own flip-flops and puts a segment of its flip-flops behind every partition chain
 (``scan_in[k]``, partition chain, top segment, ``scan_out[k]``), sized so that all 18 chains come out about
 equally long. A partition's ``scan_in`` pins therefore stay on the top's ``scan_in`` ports, as in the RTL. The
@@ -498,9 +499,9 @@ partitions' chain lengths come from their own stitching, kept with their views.
 ======== ============================ =================================================
 Chains   Path                         Flip-flops
 ======== ============================ =================================================
-0 to 3   top only                     2,304 each
-4, 5     ``u_pack``, top segment      about 1,041 in the pack and 1,262 in the top
-6 to 17  ``u_bankB``, top segment     about 2,161 in the bank and 143 in the top
+0 to 3   top only                     2,615 each
+4, 5     ``u_pack``, top segment      1,040 or 1,041 in the pack and 1,557 to 1,575 in the top
+6 to 17  ``u_bankB``, top segment     2,289 to 2,291 in the bank and 324 to 326 in the top
 ======== ============================ =================================================
 
 Building
