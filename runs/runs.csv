@@ -98,3 +98,8 @@ top-19,sau,eco_first,,,,-49.5,-1337.3,-10.5,-10.4,,0,release_1_0.rst,14
 top-19,sau,final,,,,2.0,0.0,-10.5,5.1,,0,release_1_0.rst,14
 top-20,sau,clock_eco,,,,2.1,0.0,-10.5,1.6,,0,release_1_0.rst,14
 top-20,sau,final,,,,2.1,0.0,-10.5,2.3,,0,release_1_0.rst,14
+pack-18,sau_pack,signoff,27758,3402,57.6,15.4,0.0,,4.5,,0,throughput_repairs.rst,7
+bank-21,sau_bank,signoff,22700,4626,56.2,15.2,0.0,,-5.7,,0,throughput_repairs.rst,7
+top-21,sau,grt,54276,,,-65.1,-1616.4,-65.1,-10.6,,,throughput_repairs.rst,14
+bank-22,sau_bank,signoff,22700,4668,56.6,15.2,0.0,,-11.6,,0,throughput_repairs.rst,7
+pack-19,sau_pack,signoff,27758,3402,57.6,21.2,0.0,,5.0,,0,throughput_repairs.rst,7

@@ -16,27 +16,27 @@ sau,setup_slack_ns,0.002105
 sau,synth_cells,46818
 sau,timed_endpoints,63162
 sau,wire_length_um,789990
-sau_bank,cell_area_um2,4495.67
+sau_bank,cell_area_um2,4667.68
 sau_bank,core_area_um2,10823.7
 sau_bank,die_area_um2,11290.5
 sau_bank,excepted_endpoints,0
 sau_bank,exceptions,2
-sau_bank,hold_slack_ns,0.001888
+sau_bank,hold_slack_ns,-0.011582
 sau_bank,period_ns,1.176
-sau_bank,power_mw,39.686
-sau_bank,setup_slack_ns,0.016713
-sau_bank,synth_cells,22489
-sau_bank,timed_endpoints,29358
-sau_bank,wire_length_um,230541
-sau_pack,cell_area_um2,3401.57
+sau_bank,power_mw,39.8502
+sau_bank,setup_slack_ns,0.015173
+sau_bank,synth_cells,22700
+sau_bank,timed_endpoints,29576
+sau_bank,wire_length_um,236059
+sau_pack,cell_area_um2,3402.08
 sau_pack,core_area_um2,5937.79
 sau_pack,die_area_um2,6359.8
 sau_pack,excepted_endpoints,0
 sau_pack,exceptions,2
-sau_pack,hold_slack_ns,0.004544
+sau_pack,hold_slack_ns,0.004994
 sau_pack,period_ns,1.176
-sau_pack,power_mw,11.3861
-sau_pack,setup_slack_ns,0.015373
+sau_pack,power_mw,11.3895
+sau_pack,setup_slack_ns,0.021183
 sau_pack,synth_cells,27758
 sau_pack,timed_endpoints,9394
-sau_pack,wire_length_um,173661
+sau_pack,wire_length_um,173926

@@ -1,0 +1,143 @@
+Throughput repairs (bank-21, bank-22, pack-18, pack-19, top-21)
+================================================================
+
+Three throughput misses were found on legal input with ``ret_ready`` and every ``l2_B_req_ready`` held high.
+This record gives their causes, the repairs in the RTL, the tests that show them, and the first layout runs of
+the repaired design. The design is not signed off on the repaired RTL: the top has not been laid out to the end.
+
+Causes and repairs
+------------------
+
+**Image columns.** The issue stage claims bank-queue entries when a store group enters the pack, and a claim
+holds its entry for the five cycles of the pack transit and the merge. At one group a cycle, five of each queue's
+ten entries were held for groups in flight, so only five absorbed the short runs in which a column favours one
+bank, and every stop of the pack input lost bank cycles for good. The queues now hold 16 entries. The derivation
+(5 entries of transit plus the column's largest surplus over its groups, with a body that is a multiple of the
+three insert ports) is in the specification's Bank queues section. The top grew from 46,824 to 54,276 cells at
+synthesis and from 13,456 to 17,488 flip-flops.
+
+**Mixed integer and float atomics.** A float result took the return port and the data-macro write port two
+cycles after an integer result would have, and the read select held an integer atomic behind a float in its first
+stage. In a bank that received both codes in turn, every integer atomic two cycles behind a float lost a cycle.
+Every atomic now writes its word from the last float stage. An integer atomic still returns one cycle after the
+execute stage unless the last float stage returns in that cycle. The reservation register now holds only line
+writes and fill merges. The bank grew from 22,489 to 22,705 cells at synthesis.
+
+**Same-address atomics after a miss.** An entry of the hazard table could replay only after the entry ahead of it
+had retired, one cycle after its replay's macro read, so replays of one index left every second cycle. In the
+cycle between, the next new operation found the index busy and went into the table behind, so the stream never
+left the replay path. An atomic entry may now replay in the cycle after the entry ahead of it issues, and a check
+at the decision sends it back to wait if that entry did not retire. Line-write entries still wait for the
+retirement, because their store-data slot is released when they issue.
+
+The bank pipeline's Murphi model follows the new rules (every atomic through the three float stages, the late
+integer return, the narrower reservation). ``make model`` passed its 21 runs in about 11 minutes, the largest
+bank model taking 139 s. The review of the change is the design review's fourth section (R4-1 to R4-7). It found
+no fault in the RTL, a bank testbench run that passed without its vector file (R4-1, now failing as it must), and
+the scan table of the floorplan document (R4-2, updated).
+
+Figures before and after
+------------------------
+
+Measured by the top testbench's rates run and the bank testbench's streams run. Columns are in cycles a store,
+atomics in atomics a cycle (top) or cycles a result (bank).
+
+============================================================ ========= ========= =======
+Window                                                       Before    After     Limit
+============================================================ ========= ========= =======
+Column, width 2,560, ``x`` 1,536, banks even                 2.117     2.000     2.000
+Worst checked column, width 3,840 (most loaded bank 265)     2.102     2.070     2.070
+Columns at 1,280 to 3,840 above their own bound              9 of 12   none      
+Independent atomics, integer and float requests in turn      2.667     4.000     4.000
+Independent atomics, one float request in four               3.200     4.000     4.000
+Independent atomics, random codes                            3.368     4.000     4.000
+Same word from a miss, fill 1, 21 or 41 (top)                0.500     1.000     1.000
+Same word from a miss, FADD, FMIN, FMAX, fill 21 (top)       0.250     0.333     0.333
+Same word after a line write on its index (top)              0.500     1.000     1.000
+Bank: one word started cold, cycles a result                 2.000     1.000     1.000
+Bank: eight words of one cold line                           2.000     1.000     1.000
+Bank: FADD, FMIN, FMAX on a cold word                        3.742     3.000     3.000
+workload atomic_rate (mixed codes, the sign-off goal)        2.723     4.000     4.0
+============================================================ ========= ========= =======
+
+Stores on rows stay at 2.000, the hit latency at 10 (integer) and 12 (float) cycles, and every other run of both
+testbenches passes. ``signoff run signoff/sau.toml --only lock,design,bench,mutants,coverage`` on the merged RTL
+passed every check it ran: bench 15 of 15, coverage 99.92% of lines and 99.94% of branches, mutants 30 of 30
+and 20 of 20 in control. The bank's mutant check first kept one survivor (entry 13 reading ``ahead[9]`` in
+``release_ahead``, a one-cycle rate loss); the streams run now drives chains across entries k and k^4 and catches
+it (30 of 30).
+
+Layout
+------
+
+**pack-18.** The pack was built from an empty build folder at commit aaf7f36, before the repairs. Its RTL is not
+touched by them, and the synthesized netlist of the repaired tree is byte for byte the same as pack-18's, so its
+stages were marked up to date (``make -t``) instead of being run again. **SIGNOFF PASS sau_pack**, 26 checks:
+setup +15.4 ps at SS, hold +4.5 ps at FF, 57.6% utilization, IR drop 0.27%.
+
+**bank-21.** The repaired bank routed with no violations but failed sign-off on three checks::
+
+    fail slew/func/SS: 79 pins over; worst _25767_/A1 0.3918 ns (at most 0.32)
+    fail hold/func/SS: -0.005446 ns (at least 0), scan_in[1] to u_table.g_entry[15].operand[6]$_DFF_P_/SI
+    fail hold/func/FF: -0.005696 ns (at least 0), l2_rsp_id[3] to u_link.tail_live$_DFF_P_/D
+    fail slew/func/TT: 68.057 ps (at most 60), u_input.skid_data[292]$_DFF_P_/CLK
+    SIGNOFF FAIL sau_bank (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Setup was +15.2 ps at SS. The slew miss is one net: ``u_link.skid_valid`` drives a BUFx5 with 90 loads. The
+global-route stage's ``repair_design`` had buffered it, and the setup repair that followed removed three buffers
+(``RSZ-0059``), one of them in this tree. The scan-in path read +21.8 ps of hold at SS on global-route
+parasitics and -5.4 ps after extraction: its flip-flop sits far from the port buffer, and the estimate
+overstated that wire. ``l2_rsp_id[3]`` into ``tail_live`` read +2.7 ps there (no delay cell fitted within its
+18.8 ps of setup). The clock pin belongs to a leaf of 16 skid flip-flops spread over 8 by 27 um, which the
+50 um split rule left whole.
+
+**bank-22** repeats bank-21 from the clock tree with three flow changes: ``repair_design`` again after the
+global-route timing repair, delay cells at the load pins of input-port paths up to 25 ps of hold at both corners
+(a plain BUFx2 as the last cell tried), and the bank's clock leaves split above 30 um. **pack-19** repeats the
+pack from the clock tree, because the hold change is in the corners file that its tree stage reads.
+
+============================ ============================== ==============================
+Sign-off                     bank-22                        pack-19
+============================ ============================== ==============================
+Verdict                      **SIGNOFF FAIL sau_bank**,     **SIGNOFF PASS sau_pack**,
+                             26 of 27 checks, slack fails   26 checks
+Setup at SS                  +15.2 ps                       +21.2 ps
+Hold                         -11.6 ps at FF                 +5.0 ps
+Clock slew (worst pin)       40.4 ps                        within the limit
+Utilization (sign-off)       56.6%                          57.6%
+IR drop                      0.89%                          0.27%
+============================ ============================== ==============================
+
+bank-22's slew and clock-slew misses are gone. Its one miss is ``l2_rsp_id[3]`` into ``u_link.tail_live`` (and
+one other endpoint)::
+
+    fail hold/func/FF: -0.011582 ns (at least 0), l2_rsp_id[3] to u_link.tail_live$_DFF_P_/D; 2 of 14426 endpoints miss
+
+At global routing that path read -3.4 ps at FF, and no delay cell, not even the plain buffer, fitted within its
+setup slack at SS, so the port margin could not act on it. The path runs from the input buffer through two gates
+into the flip-flop, and the version 2 budget gives it 720 ps of setup and -30 ps of hold, so both ends are tight.
+The input-port margin put 216 delay cells on the bank's L2 inputs, which raised sign-off's utilization figure
+from 56.2% to 56.6%.
+
+**top-21** (a trial on bank-21's and pack-18's views) was placed and given its clock tree. Its scan chains came
+out at 17 of 2,615 flip-flops and one of 2,598. At the end of global routing it read setup -65.1 ps at SS and hold
+-10.6 ps at FF, against -10.5 ps of setup for top-19 at the same stage. The worst paths run from
+``store_lane[1]`` through the merge and the wider refill select into the queues' head registers
+(``g_queue[0].u_queue.head_data[60]``), with the capture clock 213 ps ahead of the launch and a 146 ps hold cell
+(HB4xp67) on the path. The database was lost: the flow's global-route script was edited while the stage ran, the
+stage's Tcl read the changed file and stopped after its reports, and make deleted ``grt.odb``. The top was not
+run further.
+
+Not done or unchecked
+---------------------
+
+- The top on the repaired RTL: no routed database, no sign-off, no flat timing. The head-register paths above
+  need a fix before the next top run.
+- The flat-timing case that tightens the L2 input budget has not been seen to fail. With ``--source placed``
+  the unchanged inputs already fail the parasitics check (53 partial drivers with loads, 38 of them in the top), so
+  the cases cannot run on a placed build; signed-off parasitics of all three levels do not exist for this RTL.
+- A stamping mistake: ``make -t`` on the pack's chain touched the content stamps that every level shares while
+  bank-21 ran, and two later ``make`` calls then ran the bank's stages from synthesis to global routing at the
+  same time, into the same files. Both were stopped. The bank's routed, final and stream files are from the first
+  run; the earlier databases were rewritten by the repeated runs of the same inputs and read the same cell count
+  (29,295 at global routing and after routing). Their stage times are left out of ``runs/stage_times.csv``.

@@ -8,32 +8,33 @@ SystemVerilog, built in ASAP7 for 850 MHz with an own Tcl flow on OpenROAD and Y
 
 ![Top level after routing, run top-20](runs/sau_final.png)
 
-The picture is the routed top of run top-20, the current design: `u_pack` in the north band beside the keep-out,
+The picture is the routed top of run top-20, from the release build before the throughput repairs: `u_pack` in the north band beside the keep-out,
 the four banks in the east column with plain 2.74 um channels between them, and the top's own logic in the
 81 um spine. The routed bank and pack of the same build (runs bank-20 and pack-17) are in
 `runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
 
 ## Status
 
-**Every level passes `signoff` in the release build: SIGNOFF PASS sau_bank (run bank-20), SIGNOFF PASS
-sau_pack (run pack-17) and SIGNOFF PASS sau (run top-20, 29 checks).** Flat timing of the top with both
-partitions expanded, on budget version 2 of the bank's constraints, reads non-negative slack at every port of
-all four banks and of the pack, in both modes at SS and FF. The physical targets, the IR drop shares and the
-scan shift (SCAN PASS) pass on the same databases. The table below holds the release build's figures.
+**The present RTL is not signed off.** The RTL changed after the release build, to repair three throughput
+misses: the top's four bank queues grew from 10 to 16 entries, every atomic in a bank writes from the last float
+stage, and hazard-table entries of one index replay one a cycle (`runs/throughput_repairs.rst`). On the present
+RTL every testbench run passes and the function checks of `signoff` pass at every level. Its layout stands as
+follows:
 
-**Release 1.0 is not made.** The release build is not one `make signoff` of one commit. It started as one
-`make -j2 signoff` from a clean clone of commit febc8f1 with an empty build folder, and `make` resumed it twice
-on later commits, rerunning only the stages whose inputs had changed in content (`runs/release_1_0.rst`):
+- pack: the pack's RTL did not change; run pack-19 on the present flow gives **SIGNOFF PASS sau_pack** (26
+  checks, setup +21.2 ps at SS, hold +5.0 ps);
+- bank: run bank-21 failed `signoff` on slew, hold and clock slew; run bank-22, with the flow changes that
+  followed, gives SIGNOFF FAIL on one check: hold -11.6 ps at FF on `l2_rsp_id[3]` into `u_link.tail_live`, a
+  path whose setup slack leaves no room for a delay cell (setup +15.2 ps, 26 of 27 checks pass);
+- top: not laid out to the end. Trial run top-21 read setup -65.1 ps at SS after global routing, on the paths
+  from the merge into the deeper queues' head registers.
 
-- febc8f1: both partitions from synthesis to sign-off, and the top to its detailed route;
-- 47bf6b2: the top's two ECO rounds, each routing the whole top again (run top-19); top-19 then failed the port
-  skew check, 72.3 ps against 58.8 ps;
-- ff3c344: the top's new clock ECO, which balances the port registers' clock arrivals by threshold-voltage
-  swaps of clock buffers, then the final stage, the GDS, sign-off, flat timing, the physical report and the
-  scan shift (run top-20).
-
-The flow files of the current commit are those of ff3c344; later commits change documents and records only.
-`signoff run --release` passes at every level (the Release 1.0 section below).
+Flat timing, the physical report and the scan shift have not run on the present RTL. The figures of the table
+below that come from layout (cells, utilization, timing, IR drop, routing, scan chains) are those of the release
+build of commit ff3c344 (bank-20, pack-17, top-20), whose RTL precedes the repairs. There every level passed
+`signoff`, flat timing on budget version 2 of the bank's constraints read non-negative slack at every port, and
+the scan shift passed. Release 1.0 is not made: that build ran on three commits, resumed by content stamps, and
+not as one `make signoff` of one commit.
 
 Each figure names its run in `runs/runs.csv`, and stage times are in `runs/stage_times.csv`. Earlier passes are
 in `runs/seventh_pass.rst`, `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
@@ -63,18 +64,24 @@ view derated by 10%, so every figure that involves a register file is an estimat
 | IR drop | at most 3% per rail (top 2%, partitions 1% each) | bank 0.85% VDD, 0.87% VSS; pack 0.25%, 0.27%; top 1.53% VDD, 1.43% VSS; top plus bank 2.38% | bank-20, pack-17, top-20 `signoff` |
 | Scan chains | at most 3,000 flip-flops each | 18 chains, 17 of 2,379 and one of 2,362, each shifted end to end on the final netlists (SCAN PASS) | top-20, bank-20, pack-17 |
 | Flat port slack | non-negative at every port of all four banks | every port group of every bank and of the pack non-negative in `func` and `shift` at SS and FF; L2 inputs setup +40.2 ps (`u_bank3`) and hold +6.0 ps (`u_bank1`) at worst | top-20 with bank-20 and pack-17 (`runs/release_1_0.rst`) |
-| Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles (workload columns chosen for even banks; worst columns 2.07) | `test=workload`, top-20 `signoff` |
-| Independent atomics | 4 per cycle | 4.000 | `test=workload` |
-| Same-address integer atomics | 1 per cycle | 1.000 | `test=workload` |
-| Same-address float atomics | 1 per 3 cycles | 0.333 | `test=workload` |
+| Store throughput | 1 eight-lane store per 2 cycles | 2.000 cycles on rows and on columns whose banks are even; checked columns at widths 1,280 to 3,840 within their most loaded bank's bound, the worst 2.070 | `test=workload`, `test=rates` (present RTL) |
+| Independent atomics | 4 per cycle, any mix of the 13 codes on lines that hit | 4.000 with integer and float codes mixed in every bank, also alternating by request and at random | `test=workload`, `test=rates` (present RTL) |
+| Same-address integer atomics | 1 per cycle | 1.000, also after a miss (fills at 1, 21 and 41 cycles) and after a line write on the index | `test=workload`, `test=rates` (present RTL) |
+| Same-address float atomics | 1 per 3 cycles | 0.333, also after a miss | `test=workload`, `test=rates` (present RTL) |
 | Atomic latency, hit | at most 14 cycles | 12 (integer 10, float 12) | `test=workload` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in control at every level | bank-20, pack-17, top-20 `signoff` |
-| Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100%; top 99.9% of lines and branches | bank-20, pack-17, top-20 `signoff` |
-| CI time | about 20 minutes | 13 of 13 steps passed in about 640 s on a clean clone of commit ff3c344 with an empty HOME | `.ci/run` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20 in control; bank 30 of 30 and 20 of 20 with the present streams run; pack 100% of both | `signoff --only` on the present RTL, pack-18 `signoff` |
+| Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100%; top 99.92% of lines and 99.94% of branches | present RTL |
+| CI time | about 20 minutes | 13 of 13 steps passed in about 640 s on a clean clone of commit ff3c344, before coverage joined the function steps; the function steps took 15 to 70 s longer each with it | `.ci/run` |
 | Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-20); pack **SIGNOFF PASS** (pack-17); top **SIGNOFF PASS** (top-20) | `build/signoff/LEVEL/` |
 
 Open items:
 
+- **The present RTL's layout.** The bank's hold on `l2_rsp_id[3]` into `u_link.tail_live` (-11.6 ps at FF in
+  bank-22), the top's head-register paths (-65.1 ps at global routing in top-21), then `make signoff` of one
+  commit with flat timing, the physical report and the scan shift. Sign-off's utilization figure for bank-22
+  is 56.6% against the target of 53%; the project's physical report has not run on it.
+- **The flat-timing case for negative slack has not been seen to fail.** It needs signed-off parasitics of all
+  three levels, and with the placed source the unchanged inputs fail the parasitics check.
 - **One `make signoff` of one commit.** The release build ran on three commits, resumed by content stamps; a
   clean rebuild of the current commit from an empty build folder has not run to the end. It takes about 7.9 h
   of stage time on this machine, over the six hours aimed at: the top's two ECO rounds, each routing the whole
@@ -129,7 +136,7 @@ build/signoff_release/LEVEL` for each level, one at a time for the top (its run 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: CI's checks (benches and mutants at every level, the bank through global placement, the floorplan check and the early sign-off checks) |
+| `make ci` | The test command: CI's checks (benches, coverage and mutants at every level, the bank through global placement, the floorplan check and the early sign-off checks) |
 | `make sau_bank`, `make sau_pack`, `make sau` | One level through the whole flow to GDS in `build/flow/LEVEL/` (`doc/flow.rst`) |
 | `make signoff` | Every level to GDS, `signoff` on each level, then the project's own checks: physical targets, flat timing and the scan shift simulation |
 | `make physical`, `make flat-timing`, `make scan-shift`, `make clock-report` | One of the project's own checks; each has a `-catches` target that runs its bad inputs |
