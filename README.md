@@ -71,7 +71,7 @@ view derated by 10%, so every figure that involves a register file is an estimat
 | Atomic latency, hit | at most 14 cycles | 12 (integer 10, float 12) | `test=workload` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20 in control; bank 30 of 30 and 20 of 20 with the present streams run; pack 100% of both | `signoff --only` on the present RTL, pack-18 `signoff` |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches; pack 100%; top 99.92% of lines and 99.94% of branches | present RTL |
-| CI time | about 20 minutes | 13 of 13 steps passed in about 640 s on a clean clone of commit ff3c344, before coverage joined the function steps; the function steps took 15 to 70 s longer each with it | `.ci/run` |
+| CI time | about 20 minutes | 13 of 13 steps passed on a clean clone of commit ceb9960 with an empty HOME, coverage included; the longest step, the top's function step, took 590 s | `.ci/run` |
 | Sign-off verdicts | `SIGNOFF PASS` | bank **SIGNOFF PASS** (bank-20); pack **SIGNOFF PASS** (pack-17); top **SIGNOFF PASS** (top-20) | `build/signoff/LEVEL/` |
 
 Open items:
