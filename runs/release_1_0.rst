@@ -266,9 +266,9 @@ sign-off read (**COMPARE PASS**). ``runs/handoff_manifest_release.tsv`` is a cop
 Pictures and stage times
 ------------------------
 
-``runs/sau_final.png``, ``runs/sau_bank_final.png`` and ``runs/sau_pack_final.png`` show top-20's, bank-20's
-and pack-17's final databases, and ``runs/sau_final_top19.png`` top-19's, all drawn by ``flow/lib/picture.tcl``
-from the release build.
+``runs/sau_final.png`` shows top-20's final database and ``runs/sau_final_top19.png`` top-19's, both drawn by
+``flow/lib/picture.tcl`` from the release build. The pictures of bank-20 and pack-17 have since been replaced by
+those of bank-22 and pack-19 (``runs/throughput_repairs.rst``).
 
 Stage times are in ``runs/stage_times.csv``: commit febc8f1 for every stage up to the top's detailed route,
 47bf6b2 for the top's ECO rounds and top-19's final stage, GDS and sign-off, and ff3c344 for the clock ECO and

@@ -108,6 +108,7 @@ Utilization (sign-off)       56.6%                          57.6%
 IR drop                      0.89%                          0.27%
 ============================ ============================== ==============================
 
+``runs/sau_bank_final.png`` and ``runs/sau_pack_final.png`` show the final databases of bank-22 and pack-19.
 bank-22's slew and clock-slew misses are gone. Its one miss is ``l2_rsp_id[3]`` into ``u_link.tail_live`` (and
 one other endpoint)::
 

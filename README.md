@@ -8,18 +8,18 @@ SystemVerilog, built in ASAP7 for 850 MHz with an own Tcl flow on OpenROAD and Y
 
 ![Top level after routing, run top-20](runs/sau_final.png)
 
-The picture is the routed top of run top-20, from the release build before the throughput repairs: `u_pack` in the north band beside the keep-out,
-the four banks in the east column with plain 2.74 um channels between them, and the top's own logic in the
-81 um spine. The routed bank and pack of the same build (runs bank-20 and pack-17) are in
-`runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
+The picture is the routed top of run top-20, from the release build before the throughput repairs: `u_pack` in
+the north band beside the keep-out, the four banks in the east column with plain 2.74 um channels between them,
+and the top's own logic in the 81 um spine. The routed bank and pack of the present RTL (runs bank-22 and
+pack-19) are in `runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
 
 ## Status
 
 **The present RTL is not signed off.** The RTL changed after the release build, to repair three throughput
 misses: the top's four bank queues grew from 10 to 16 entries, every atomic in a bank writes from the last float
 stage, and hazard-table entries of one index replay one a cycle (`runs/throughput_repairs.rst`). On the present
-RTL every testbench run passes and the function checks of `signoff` pass at every level. Its layout stands as
-follows:
+RTL every testbench run passes and the function checks of `signoff` pass at every level. Its layout, on the
+RTL and flow files of commit 5315d5a (which the later commits leave unchanged), stands as follows:
 
 - pack: the pack's RTL did not change; run pack-19 on the present flow gives **SIGNOFF PASS sau_pack** (26
   checks, setup +21.2 ps at SS, hold +5.0 ps);
