@@ -71,6 +71,13 @@ puts a delay cell (HB2xp67, else HB1xp67) ahead of the load pin of each miss tha
 and keeps a cell only if hold at the pin improves and setup at SS, at the pin and over the design, stays at or
 above a floor (0 ps in the stages, the ECO's margin in the top's ECO) or its value before.
 
+Where no cell fits at the endpoint, the repair tries the input pins further up the endpoint's worst hold path,
+the nearest first. A pin there carries other paths too, so a cell stands only if that pin keeps 20 ps of setup
+slack. In run bank-22, ``l2_rsp_id[3]`` reached ``u_link.tail_live`` through an OA211 and a NOR2 whose output
+also carries the setup-critical id compare, so no cell fitted at the D pin (34.7 ps of setup at SS), and
+sign-off read -11.6 ps of hold at FF. The OA211's input from the port buffer had about 200 ps of setup slack,
+and bank-23 put delay cells there and on other gates of the compare.
+
 Every stage after the tree reads the SDC once more after its wire parasitics are estimated or read
 (``reread_flow_constraints``). The SDC counts the port budgets from the register nearest the mean clock arrival,
 which it measures when it is read, and sign-off reads it after the parasitics. On top-16's routed database, read

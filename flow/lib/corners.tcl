@@ -34,16 +34,56 @@ proc repair_hold {{setup_floor 0}} {
 set hold_load_cells {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set hold_load_rounds 4
 
+# A pin up the path carries other paths too, so a cell there must leave it this much setup slack (ps) at SS
+set hold_site_setup_floor 20
+
+# The pins that may take a delay cell for a hold miss at end: end itself, then the cell input pins on its worst
+# hold path at either corner, from the endpoint back to the start point (ports and clock pins excluded)
+proc hold_load_sites {search end} {
+  set sites [list $end]
+  set worst_slack ""
+  set worst_pins {}
+  foreach corner {fast slow} {
+    # Read each path at once: the next search frees the paths of this one
+    foreach path [find_timing_paths {*}$search -to [get_pins $end] -path_delay min -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst_slack ne "" && $slack >= $worst_slack} continue
+      set worst_slack $slack
+      set worst_pins {}
+      foreach point [get_property $path points] {
+        lappend worst_pins [get_property $point pin]
+      }
+    }
+  }
+  for {set index [expr {[llength $worst_pins] - 2}]} {$index >= 1} {incr index -1} {
+    set point_pin [lindex $worst_pins $index]
+    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $point_pin]
+    if {[lsearch -exact $sites $name] < 0} {
+      lappend sites $name
+    }
+  }
+  return $sites
+}
+
 # Put a delay cell ahead of the load pin of each hold miss that repair_timing left (RSZ-0064), one at a time.
 # The resizer weighs a hold buffer against the setup slack of the driving pin, so it leaves a miss whose driver
 # also feeds a setup-critical path: in run bank-17 on budget version 2, l2_rsp_id[3]'s port buffer drives both
 # u_link.tail_id[3] (hold -43.0 ps at FF) and the long path into response_live (setup -0.3 ps at SS). A cell at
 # the load pin delays that endpoint alone. It stands only if hold at the pin improves, the pin's setup slack at
 # SS stays at or above the floor (or its slack before, if lower), and so does the design's worst setup slack.
+# Where no cell fits at the endpoint, the input pins further up the endpoint's worst hold path are tried, the
+# nearest first, under the same conditions, with the setup slack read at the pin that gets the cell: in run
+# bank-22, l2_rsp_id[3] reached u_link.tail_live through an OA211 and a NOR2 whose output also carries the setup-
+# critical id compare (34.7 ps at SS at the D pin), and sign-off read hold -11.6 ps at FF there, while the
+# OA211's input from the port buffer had some 200 ps of setup slack.
 # A caller may give a margin of its own and the start points to search from. Both corners are searched, because
 # sign-off checks hold at SS too.
 proc repair_hold_at_loads {setup_floor {margin ""} {from ""}} {
-  global hold_margin hold_load_cells hold_load_rounds
+  global hold_margin hold_load_cells hold_load_rounds hold_site_setup_floor
   if {$margin eq ""} {
     set margin $hold_margin
   }
@@ -75,41 +115,48 @@ proc repair_hold_at_loads {setup_floor {margin ""} {from ""}} {
       if {![string is double -strict $hold_before] || $hold_before >= $margin} {
         continue
       }
-      set setup_before [get_property $pin slack_max]
-      set worst_before [sta::worst_slack -max]
       set placed 0
-      foreach cell_name $hold_load_cells {
-        set index 0
-        while {[$block findInst hold_load_$index] ne "NULL"} {
-          incr index
-        }
-        set name hold_load_$index
-        insert_buffer -buffer_cell $cell_name -load_pins $pin -buffer_name $name -net_name ${name}_net
-        # The new cell drives the load pin now (insert_buffer may add a number to the names it is given)
-        set cell ""
-        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set cell [$iterm getInst]
+      foreach site [hold_load_sites $search $end] {
+        set site_pin [get_pins $site]
+        set floor [expr {$site eq $end ? $setup_floor : max($setup_floor, $hold_site_setup_floor)}]
+        set setup_before [get_property $site_pin slack_max]
+        set worst_before [sta::worst_slack -max]
+        foreach cell_name $hold_load_cells {
+          set index 0
+          while {[$block findInst hold_load_$index] ne "NULL"} {
+            incr index
           }
+          set name hold_load_$index
+          insert_buffer -buffer_cell $cell_name -load_pins $site_pin -buffer_name $name -net_name ${name}_net
+          # The new cell drives the load pin now (insert_buffer may add a number to the names it is given)
+          set cell ""
+          foreach iterm [[[sta::sta_to_db_pin $site_pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set cell [$iterm getInst]
+            }
+          }
+          if {$cell eq "" || [[$cell getMaster] getName] ne $cell_name} {
+            error "hold: no $cell_name drives $site after insert_buffer"
+          }
+          set hold_after [get_property $pin slack_min]
+          set setup_after [get_property $site_pin slack_max]
+          if {$hold_after <= $hold_before || $setup_after < min($floor, $setup_before)
+              || [sta::worst_slack -max] < min($setup_floor, $worst_before)} {
+            remove_hold_cell $cell
+            continue
+          }
+          puts [format "Hold: %s (%s) at %s for %s, hold %.1f to %.1f ps, setup there %.1f to %.1f ps" \
+            [$cell getName] $cell_name $site $end $hold_before $hold_after $setup_before $setup_after]
+          set placed 1
+          break
         }
-        if {$cell eq "" || [[$cell getMaster] getName] ne $cell_name} {
-          error "hold: no $cell_name drives $end after insert_buffer"
+        if {$placed} {
+          break
         }
-        set hold_after [get_property $pin slack_min]
-        set setup_after [get_property $pin slack_max]
-        if {$hold_after <= $hold_before || $setup_after < min($setup_floor, $setup_before)
-            || [sta::worst_slack -max] < min($setup_floor, $worst_before)} {
-          remove_hold_cell $cell
-          continue
-        }
-        puts [format "Hold: %s (%s) at %s, hold %.1f to %.1f ps, setup there %.1f to %.1f ps" [$cell getName] \
-          $cell_name $end $hold_before $hold_after $setup_before $setup_after]
-        set placed 1
-        break
       }
       if {!$placed} {
-        puts [format "Hold: no delay cell fits at %s (hold %.1f ps, setup there %.1f ps)" $end $hold_before \
-          $setup_before]
+        puts [format "Hold: no delay cell fits at %s or up its path (hold %.1f ps, setup at the pin %.1f ps)" $end \
+          $hold_before [get_property $pin slack_max]]
         lappend tried $end
         continue
       }
