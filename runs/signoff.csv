@@ -16,18 +16,18 @@ sau,setup_slack_ns,0.002105
 sau,synth_cells,46818
 sau,timed_endpoints,63162
 sau,wire_length_um,789990
-sau_bank,cell_area_um2,4667.68
+sau_bank,cell_area_um2,4654.88
 sau_bank,core_area_um2,10823.7
 sau_bank,die_area_um2,11290.5
 sau_bank,excepted_endpoints,0
 sau_bank,exceptions,2
-sau_bank,hold_slack_ns,-0.011582
+sau_bank,hold_slack_ns,0.000278
 sau_bank,period_ns,1.176
-sau_bank,power_mw,39.8502
-sau_bank,setup_slack_ns,0.015173
+sau_bank,power_mw,39.8353
+sau_bank,setup_slack_ns,0.015863
 sau_bank,synth_cells,22700
 sau_bank,timed_endpoints,29576
-sau_bank,wire_length_um,236059
+sau_bank,wire_length_um,235228
 sau_pack,cell_area_um2,3402.08
 sau_pack,core_area_um2,5937.79
 sau_pack,die_area_um2,6359.8

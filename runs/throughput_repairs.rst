@@ -1,5 +1,5 @@
-Throughput repairs (bank-21, bank-22, pack-18, pack-19, top-21)
-================================================================
+Throughput repairs (bank-21 to bank-23, pack-18 to pack-20, top-21)
+===================================================================
 
 Three throughput misses were found on legal input with ``ret_ready`` and every ``l2_B_req_ready`` held high.
 This record gives their causes, the repairs in the RTL, the tests that show them, and the first layout runs of
@@ -128,6 +128,42 @@ out at 17 of 2,615 flip-flops and one of 2,598. At the end of global routing it 
 (HB4xp67) on the path. The database was lost: the flow's global-route script was edited while the stage ran, the
 stage's Tcl read the changed file and stopped after its reports, and make deleted ``grt.odb``. The top was not
 run further.
+
+**bank-23 and pack-20** repeat both partitions from the clock tree with one flow change. Where no delay cell fits
+at a hold miss's endpoint, the hold repair now tries the input pins further up the endpoint's worst hold path,
+the nearest first, and keeps a cell there only if that pin keeps 20 ps of setup slack at SS
+(``repair_hold_at_loads`` in ``flow/lib/corners.tcl``). On bank-22's routed database the path in question read::
+
+    l2_rsp_id[3] (in)            -30.0 ps external delay, 142.5 ps
+    input4425/Y  BUFx2           17.6 ps
+    _35227_/Y    OA211x2         28.3 ps    A1 from the port buffer, A2 from the id compare
+    _35228_/Y    NOR2x1           9.5 ps    also feeds response_live through an AO21
+    u_link.tail_live/D           199.1 ps arrival, 210.6 ps required: -11.6 ps at FF
+
+At SS the D pin had 34.7 ps of setup slack through the id compare, while ``_35227_/A1`` had about 200 ps. The
+global-route stage of bank-23 put HB2xp67 cells on ``_35227_/A1``, ``_35212_/A1``, ``_35218_/A1`` and
+``_35225_/A`` for this endpoint (hold at FF from -15.2 to 0.0 ps on global-route parasitics), and its input-port
+pass added 136 delay cells where bank-22's added 216. The first run of the change stopped with a segmentation fault in both partitions: the procedure
+kept a path object across a second ``find_timing_paths``, which frees the paths of the first. It now reads each
+path's pins at once.
+
+============================ ============================== ==============================
+Sign-off                     bank-23                        pack-20
+============================ ============================== ==============================
+Verdict                      **SIGNOFF PASS sau_bank**,     same databases as pack-19
+                             27 checks                      (**SIGNOFF PASS sau_pack**)
+Setup at SS                  +15.9 ps                       +21.2 ps
+Hold                         +0.3 ps at FF, +17.4 ps at SS  +5.0 ps
+Utilization                  56.5% (sign-off), 54.7% of     57.6% (sign-off)
+                             the free rows (physical
+                             report)
+============================ ============================== ==============================
+
+pack-20 met no miss that the endpoint could not take, so the change never acted: its clock-tree, global-route
+and routed databases and its DEF are byte for byte those of pack-19 (``md5sum``), and pack-19's sign-off stands
+for it. bank-23's worst hold is a register path inside the link, ``tag_write_word[7]`` to
+``u_link.evict_addr_held[16]`` at +0.3 ps at FF, thinner than the flow's 5 ps hold margin. Flat timing has read
+hold inside a partition a few ps worse than the partition alone, so this path is the first to look at there.
 
 Not done or unchecked
 ---------------------

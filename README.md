@@ -18,16 +18,15 @@ pack-19) are in `runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
 **The present RTL is not signed off.** The RTL changed after the release build, to repair three throughput
 misses: the top's four bank queues grew from 10 to 16 entries, every atomic in a bank writes from the last float
 stage, and hazard-table entries of one index replay one a cycle (`runs/throughput_repairs.rst`). On the present
-RTL every testbench run passes and the function checks of `signoff` pass at every level. Its layout, on the
-RTL and flow files of commit 5315d5a (which the later commits leave unchanged), stands as follows:
+RTL every testbench run passes and the function checks of `signoff` pass at every level. Its layout stands as
+follows:
 
-- pack: the pack's RTL did not change; run pack-19 on the present flow gives **SIGNOFF PASS sau_pack** (26
-  checks, setup +21.2 ps at SS, hold +5.0 ps);
-- bank: run bank-21 failed `signoff` on slew, hold and clock slew; run bank-22, with the flow changes that
-  followed, gives SIGNOFF FAIL on one check: hold -11.6 ps at FF on `l2_rsp_id[3]` into `u_link.tail_live`, a
-  path whose setup slack leaves no room for a delay cell (setup +15.2 ps, 26 of 27 checks pass);
+- pack: the pack's RTL did not change; run pack-19 gives **SIGNOFF PASS sau_pack** (26 checks, setup +21.2 ps
+  at SS, hold +5.0 ps), and run pack-20 on the flow files of commit 61dc432 repeats its databases byte for byte;
+- bank: run bank-23 on the flow files of commit 61dc432 gives **SIGNOFF PASS sau_bank** (27 checks, setup +15.9 ps at
+  SS, hold +0.3 ps at FF), after bank-21 and bank-22 failed on slew, clock slew and hold at the L2 inputs;
 - top: not laid out to the end. Trial run top-21 read setup -65.1 ps at SS after global routing, on the paths
-  from the merge into the deeper queues' head registers.
+  from the merge into the deeper queues' head registers and entries.
 
 Flat timing, the physical report and the scan shift have not run on the present RTL. The figures of the table
 below that come from layout (cells, utilization, timing, IR drop, routing, scan chains) are those of the release
