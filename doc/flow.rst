@@ -90,7 +90,10 @@ Global routing
 Global routing keeps a track reserve on each layer, 15% unless the level sets its own
 (``route_layer_adjustments``). The partitions reserve more of M2 and M3 and less of M5 and M6, which moves wires
 off the crowded lower layers that the cells' pins reach, where the detailed router otherwise finds most of its
-end-of-line and short markers. Repair after global routing keeps a margin of 10% on slew and capacitance.
+end-of-line and short markers. The top keeps 15% on every layer. Its own reserves (60%, 45% and 20% on M2 to M4)
+pushed signal wires up onto M4 to M7, where the clock tree runs, and with the 16-entry queues the detours cost
+the clock and the queues' write paths hundreds of picoseconds (``runs/throughput_repairs.rst``). Repair after
+global routing keeps a margin of 10% on slew and capacitance.
 
 Timing ECO
 ----------

@@ -54,12 +54,11 @@ set mesh_pitch 10.8
 set legalize_options {-max_displacement {140 20}}
 
 # Routing
-# Global-route track reserves: with the stock 15% on every layer, the top's global route put 18% of M2's and 33%
-# of M3's tracks to use but under 7% of M6's and M7's, and the detailed router's first iteration left 33,582
-# violations, most of them M2 end-of-line keep-outs and M2 and M3 shorts (run top-12). With these reserves, on
-# the same placement and tree, M2 and M3 carried 40% and 31% less wire, the first iteration left 23,260 and took
-# 56 minutes against 62 at ten threads (runs/third_pass.rst).
-set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.2}
+# The global router keeps the flow's 15% of the tracks on every layer. Reserves of 60%, 45% and 20% on M2 to M4
+# had cut the first detailed-route iteration's violations from 33,582 to 23,260 (run top-12), but they push
+# signal wires up onto the clock's layers. On top-21's clock tree with the 16-entry queues, global routing with
+# them read TNS -156,925 ps at SS and hold -258.7 ps at FF before repair, and the latest register clock arrived
+# at 945 ps; with 15% everywhere, -8,936 ps and -29.3 ps, and 554 ps (runs/throughput_repairs.rst).
 
 # Scan: chains 0 to 3 hold the top's own flip-flops, and chains 4 to 17 start with a segment of them in front of
 # a partition's chain, so that no chain exceeds the limit
