@@ -165,6 +165,38 @@ for it. bank-23's worst hold is a register path inside the link, ``tag_write_wor
 ``u_link.evict_addr_held[16]`` at +0.3 ps at FF, thinner than the flow's 5 ps hold margin. Flat timing has read
 hold inside a partition a few ps worse than the partition alone, so this path is the first to look at there.
 
+**Top-21's global-route misses, traced.** Three sessions on top-21's clock-tree database read the paths again.
+On placement parasitics its worst head-register path met by +3.4 ps; on global-route parasitics the same
+registers read -329.7 ps before repair. Single nets carried two to three times their estimated capacitance (a
+two-pin net of 64 um half-perimeter, 11.6 fF estimated, 35.8 fF routed), and the mean clock arrival of the
+queues' flip-flops rose by 77 to 108 ps. Both are detours. The top's global route reserved 60%, 45% and 20% of
+M2, M3 and M4, so the lower layers, which the cells' pins reach, lost most of their tracks, and the signal nets
+went up onto M4 to M7, where the clock tree runs. Global routing of the same database with other reserves, then
+the flow's parasitics and SDC as the stage reads them before its repair (the steps of
+``scripts/grt_trial.tcl`` with ``TIMING`` set), gave:
+
+======================================== ============= ============ ============= ===================
+Reserves on M2, M3, M4 (others 15%)      Setup at SS   TNS at SS    Hold at FF    Skew source (ps)
+======================================== ============= ============ ============= ===================
+60%, 45%, 20% (the top's, as run)        -393.7 ps     -156,925 ps  -258.7 ps     945.3
+45%, 30%, 15%                            -310.9 ps     -38,030 ps   -37.0 ps      560.4
+30%, 25%, 15%                            -297.1 ps     -15,903 ps   -14.6 ps      554.2
+15%, 15%, 15%                            -238.0 ps     -8,936 ps    -29.3 ps      554.2
+======================================== ============= ============ ============= ===================
+
+The last column is the clock arrival of the launching register in the pair that ``report_clock_skew -setup``
+names. Total wire fell from 1,162,410 to 1,101,241 um. With 15% on every layer the worst endpoint is one net of
+47.2 fF and 642 ps of slew into ``g_queue[2].u_queue.head_data[69]``, which the stage's ``repair_design`` buffers;
+the next is -130.0 ps. The top now keeps 15% on every layer (``flow/sau/setup.tcl``). Run top-12 had chosen the
+reserves because they cut the first detailed-route iteration's violations from 33,582 to 23,260, so the top's
+detailed route may now take longer.
+
+A trial before that kept each bank queue in a placement region of 36 by 84.2 um in the spine beside its bank.
+It made the top worse: at the placement stage's setup repair it read -920.5 ps before and -337.5 ps after,
+against -240.1 and +0.2 ps for top-21, because every queue's three write ports then ran the spine's length from
+the merge. With the regions kept past global placement the detailed placer also stopped with a segmentation
+fault in its group pass (``dpl::Opendp::placeGroups``). The regions were dropped.
+
 Not done or unchecked
 ---------------------
 
