@@ -165,6 +165,15 @@ for it. bank-23's worst hold is a register path inside the link, ``tag_write_wor
 ``u_link.evict_addr_held[16]`` at +0.3 ps at FF, thinner than the flow's 5 ps hold margin. Flat timing has read
 hold inside a partition a few ps worse than the partition alone, so this path is the first to look at there.
 
+The first top run on this change (top-22) spent over 25 minutes of its global-route stage in the input-port
+hold pass without finishing: for each endpoint the procedure searched the path from the input ports before it
+tried the endpoint itself, and a search with ``-from`` recomputes the arrivals from those points over the whole
+top (``sta::Search::findFilteredArrivals`` in a stack sample). It now searches up the path only once the
+endpoint takes no cell. Rerun from bank-23's placement in a scratch folder at seven threads, the bank's clock-tree
+and global-route databases came out byte for byte as bank-23's, and the pack met no such endpoint, so both
+partitions' stages and the top's finished stages were marked up to date (``make -t``) after the content stamp of
+``flow/lib/corners.tcl`` was rewritten and every stamp was checked against its file.
+
 **Top-21's global-route misses, traced.** Three sessions on top-21's clock-tree database read the paths again.
 On placement parasitics its worst head-register path met by +3.4 ps; on global-route parasitics the same
 registers read -329.7 ps before repair. Single nets carried two to three times their estimated capacitance (a

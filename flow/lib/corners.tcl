@@ -116,7 +116,9 @@ proc repair_hold_at_loads {setup_floor {margin ""} {from ""}} {
         continue
       }
       set placed 0
-      foreach site [hold_load_sites $search $end] {
+      set sites [list $end]
+      for {set site_index 0} {$site_index < [llength $sites]} {incr site_index} {
+        set site [lindex $sites $site_index]
         set site_pin [get_pins $site]
         set floor [expr {$site eq $end ? $setup_floor : max($setup_floor, $hold_site_setup_floor)}]
         set setup_before [get_property $site_pin slack_max]
@@ -152,6 +154,11 @@ proc repair_hold_at_loads {setup_floor {margin ""} {from ""}} {
         }
         if {$placed} {
           break
+        }
+        # Find the pins up the path only once the endpoint takes no cell, since the search from the start
+        # points is slow on the top
+        if {$site_index == 0} {
+          set sites [hold_load_sites $search $end]
         }
       }
       if {!$placed} {
