@@ -200,6 +200,26 @@ the next is -130.0 ps. The top now keeps 15% on every layer (``flow/sau/setup.tc
 reserves because they cut the first detailed-route iteration's violations from 33,582 to 23,260, so the top's
 detailed route may now take longer.
 
+**top-22** builds the top on bank-23's and pack-20's views with 15% on every layer. Its global-route stage read
+-75.8 ps of setup at SS before repair (top-21: -302.2 ps) and ended at:
+
+================================== ============== ==============
+Global routing, after repair       top-21         top-22
+================================== ============== ==============
+Setup at SS                        -65.1 ps       -13.3 ps
+TNS at SS                          -1,616.4 ps    -24.4 ps
+Hold at FF                         -10.6 ps       +5.0 ps
+Hold at SS                         +7.4 ps        +11.4 ps
+Total wire                         1,160,634 um   1,090,327 um
+Overflow                           0              0
+================================== ============== ==============
+
+The input-port hold pass put 799 delay cells in front of the request flip-flops (589 on ``request_data``, 192
+on ``request_position``), whose hold read about 8 ps against the pass's 25 ps margin. The pass's own closing
+line read a worst hold of -23.0 ps, which the stage's report after the second slew repair and the SDC read again
+does not show (+5.0 ps at FF); the cause was not looked into. Setup within 14 ps of zero at global routing is
+where top-19 stood (-10.5 ps), so the top went on to detailed routing.
+
 A trial before that kept each bank queue in a placement region of 36 by 84.2 um in the spine beside its bank.
 It made the top worse: at the placement stage's setup repair it read -920.5 ps before and -337.5 ps after,
 against -240.1 and +0.2 ps for top-21, because every queue's three write ports then ran the spine's length from

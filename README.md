@@ -23,12 +23,15 @@ follows:
 
 - pack: the pack's RTL did not change; run pack-19 gives **SIGNOFF PASS sau_pack** (26 checks, setup +21.2 ps
   at SS, hold +5.0 ps), and run pack-20 on the flow files of commit 61dc432 repeats its databases byte for byte;
-- bank: run bank-23 on the flow files of commit 61dc432 gives **SIGNOFF PASS sau_bank** (27 checks, setup +15.9 ps at
+- bank: run bank-23 on the flow files of commit 61dc432 (whose later change, in 01feb83, gives the same clock-tree
+  and global-route databases) gives **SIGNOFF PASS sau_bank** (27 checks, setup +15.9 ps at
   SS, hold +0.3 ps at FF), after bank-21 and bank-22 failed on slew, clock slew and hold at the L2 inputs;
-- top: not laid out to the end. Trial run top-21 read setup -65.1 ps at SS after global routing, on the paths
-  from the merge into the deeper queues' head registers and entries.
+- top: not laid out to the end. Run top-22 on bank-23's and pack-20's views read setup -13.3 ps at SS (TNS
+  -24.4 ps) and hold +5.0 ps at FF after global routing, where trial run top-21 had read -65.1 ps. The change
+  between them is the top's global-route track reserve, now 15% on every layer, since the reserves on M2 to M4
+  had pushed the queues' wires and the clock onto detours (`runs/throughput_repairs.rst`).
 
-Flat timing, the physical report and the scan shift have not run on the present RTL. The figures of the table
+Flat timing and the scan shift have not run on the present RTL, nor the physical report beyond the bank. The figures of the table
 below that come from layout (cells, utilization, timing, IR drop, routing, scan chains) are those of the release
 build of commit ff3c344 (bank-20, pack-17, top-20), whose RTL precedes the repairs. There every level passed
 `signoff`, flat timing on budget version 2 of the bank's constraints read non-negative slack at every port, and
@@ -75,10 +78,11 @@ view derated by 10%, so every figure that involves a register file is an estimat
 
 Open items:
 
-- **The present RTL's layout.** The bank's hold on `l2_rsp_id[3]` into `u_link.tail_live` (-11.6 ps at FF in
-  bank-22), the top's head-register paths (-65.1 ps at global routing in top-21), then `make signoff` of one
-  commit with flat timing, the physical report and the scan shift. Sign-off's utilization figure for bank-22
-  is 56.6% against the target of 53%; the project's physical report has not run on it.
+- **The present RTL's layout.** The top (run top-22) is routed to global routing only in this record; its
+  detailed route, ECO rounds and sign-off, then flat timing, the physical report and the scan shift on all three
+  levels, and `make signoff` of one commit are still to run. The bank's worst hold (+0.3 ps at FF, inside the
+  link) is thinner than the 5 ps that flat timing has taken from a partition before. The bank fills 54.7% of its
+  free rows against the target of 53% (sign-off's own figure, cells and macros over the core, is 56.5%).
 - **The flat-timing case for negative slack has not been seen to fail.** It needs signed-off parasitics of all
   three levels, and with the placed source the unchanged inputs fail the parasitics check.
 - **One `make signoff` of one commit.** The release build ran on three commits, resumed by content stamps; a
