@@ -31,12 +31,12 @@ follows:
   between them is the top's global-route track reserve, now 15% on every layer, since the reserves on M2 to M4
   had pushed the queues' wires and the clock onto detours (`runs/throughput_repairs.rst`).
 
-Flat timing and the scan shift have not run on the present RTL, nor the physical report beyond the bank. The figures of the table
-below that come from layout (cells, utilization, timing, IR drop, routing, scan chains) are those of the release
-build of commit ff3c344 (bank-20, pack-17, top-20), whose RTL precedes the repairs. There every level passed
-`signoff`, flat timing on budget version 2 of the bank's constraints read non-negative slack at every port, and
-the scan shift passed. Release 1.0 is not made: that build ran on three commits, resumed by content stamps, and
-not as one `make signoff` of one commit.
+Flat timing and the scan shift have not run on the present RTL, nor the physical report beyond the bank. The
+figures of the table below that come from layout (cells, utilization, timing, IR drop, routing, scan chains) are
+those of the release build of commit ff3c344 (bank-20, pack-17, top-20), whose RTL precedes the repairs. There
+every level passed `signoff`, flat timing on budget version 2 of the bank's constraints read non-negative slack at
+every port, and the scan shift passed. Release 1.0 is not made: that build ran on three commits, resumed by content
+stamps, and not as one `make signoff` of one commit.
 
 Each figure names its run in `runs/runs.csv`, and stage times are in `runs/stage_times.csv`. Earlier passes are
 in `runs/seventh_pass.rst`, `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
