@@ -220,6 +220,21 @@ line read a worst hold of -23.0 ps, which the stage's report after the second sl
 does not show (+5.0 ps at FF); the cause was not looked into. Setup within 14 ps of zero at global routing is
 where top-19 stood (-10.5 ps), so the top went on to detailed routing.
 
+Without the reserves the detailed router starts from many more markers, and top-22's route had not ended when
+this record was written. Its log after two hours (top-20's whole route took 83 minutes)::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 48394.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 10615.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 9113.
+
+Run top-12 had read 33,582 markers in the first iteration with 15% on every layer and 23,260 with the reserves,
+on an older placement. The route was stopped with the session, so top-22 has no routed database. Whether the
+router converges, or a middle reserve (M2 30% and M3 25%, which read TNS -15,903 ps in the trials above) gives
+the better trade, is the next step.
+
 A trial before that kept each bank queue in a placement region of 36 by 84.2 um in the spine beside its bank.
 It made the top worse: at the placement stage's setup repair it read -920.5 ps before and -337.5 ps after,
 against -240.1 and +0.2 ps for top-21, because every queue's three write ports then ran the spine's length from

@@ -78,11 +78,13 @@ view derated by 10%, so every figure that involves a register file is an estimat
 
 Open items:
 
-- **The present RTL's layout.** The top (run top-22) is routed to global routing only in this record; its
-  detailed route, ECO rounds and sign-off, then flat timing, the physical report and the scan shift on all three
-  levels, and `make signoff` of one commit are still to run. The bank's worst hold (+0.3 ps at FF, inside the
-  link) is thinner than the 5 ps that flat timing has taken from a partition before. The bank fills 54.7% of its
-  free rows against the target of 53% (sign-off's own figure, cells and macros over the core, is 56.5%).
+- **The present RTL's layout.** The top (run top-22) is routed to global routing only in this record. Its detailed
+  route, which without the track reserves started from 48,394 markers and still held 9,113 after three iterations
+  and two hours, was stopped unfinished; the route, ECO rounds and sign-off, then flat timing, the physical report
+  and the scan shift on all three levels, and `make signoff` of one commit are still to run. The bank's worst hold
+  (+0.3 ps at FF, inside the link) is thinner than the 5 ps that flat timing has taken from a partition before. The
+  bank fills 54.7% of its free rows against the target of 53% (sign-off's own figure, cells and macros over the
+  core, is 56.5%).
 - **The flat-timing case for negative slack has not been seen to fail.** It needs signed-off parasitics of all
   three levels, and with the placed source the unchanged inputs fail the parasitics check.
 - **One `make signoff` of one commit.** The release build ran on three commits, resumed by content stamps; a
