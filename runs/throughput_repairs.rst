@@ -108,7 +108,8 @@ Utilization (sign-off)       56.6%                          57.6%
 IR drop                      0.89%                          0.27%
 ============================ ============================== ==============================
 
-``runs/sau_bank_final.png`` and ``runs/sau_pack_final.png`` show the final databases of bank-22 and pack-19.
+The final databases of bank-22 and pack-19 are shown in ``runs/sau_pack_final.png`` (pack-19, the same as pack-20)
+and, until bank-23 replaced it, ``runs/sau_bank_final.png``.
 bank-22's slew and clock-slew misses are gone. Its one miss is ``l2_rsp_id[3]`` into ``u_link.tail_live`` (and
 one other endpoint)::
 
@@ -161,7 +162,7 @@ Utilization                  56.5% (sign-off), 54.7% of     57.6% (sign-off)
 
 pack-20 met no miss that the endpoint could not take, so the change never acted: its clock-tree, global-route
 and routed databases and its DEF are byte for byte those of pack-19 (``md5sum``), and pack-19's sign-off stands
-for it. bank-23's worst hold is a register path inside the link, ``tag_write_word[7]`` to
+for it. ``runs/sau_bank_final.png`` now shows bank-23's final database. bank-23's worst hold is a register path inside the link, ``tag_write_word[7]`` to
 ``u_link.evict_addr_held[16]`` at +0.3 ps at FF, thinner than the flow's 5 ps hold margin. Flat timing has read
 hold inside a partition a few ps worse than the partition alone, so this path is the first to look at there.
 

@@ -10,8 +10,8 @@ SystemVerilog, built in ASAP7 for 850 MHz with an own Tcl flow on OpenROAD and Y
 
 The picture is the routed top of run top-20, from the release build before the throughput repairs: `u_pack` in
 the north band beside the keep-out, the four banks in the east column with plain 2.74 um channels between them,
-and the top's own logic in the 81 um spine. The routed bank and pack of the present RTL (runs bank-22 and
-pack-19) are in `runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
+and the top's own logic in the 81 um spine. The routed bank and pack of the present RTL (runs bank-23 and
+pack-19, which pack-20 repeats) are in `runs/sau_bank_final.png` and `runs/sau_pack_final.png`.
 
 ## Status
 
