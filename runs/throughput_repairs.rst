@@ -160,11 +160,12 @@ Utilization                  56.5% (sign-off), 54.7% of     57.6% (sign-off)
                              report)
 ============================ ============================== ==============================
 
-pack-20 met no miss that the endpoint could not take, so the change never acted: its clock-tree, global-route
-and routed databases and its DEF are byte for byte those of pack-19 (``md5sum``), and pack-19's sign-off stands
-for it. ``runs/sau_bank_final.png`` now shows bank-23's final database. bank-23's worst hold is a register path inside the link, ``tag_write_word[7]`` to
-``u_link.evict_addr_held[16]`` at +0.3 ps at FF, thinner than the flow's 5 ps hold margin. Flat timing has read
-hold inside a partition a few ps worse than the partition alone, so this path is the first to look at there.
+pack-20 met no miss that the endpoint could not take, so the change never acted: its clock-tree, global-route and
+routed databases and its DEF are byte for byte those of pack-19 (``md5sum``), and pack-19's sign-off stands for it.
+``runs/sau_bank_final.png`` now shows bank-23's final database. bank-23's worst hold is a register path inside the
+link, ``tag_write_word[7]`` to ``u_link.evict_addr_held[16]`` at +0.3 ps at FF, thinner than the flow's 5 ps hold
+margin. Flat timing has read hold inside a partition a few ps worse than the partition alone, so this path is the
+first to look at there.
 
 The first top run on this change (top-22) spent over 25 minutes of its global-route stage in the input-port
 hold pass without finishing: for each endpoint the procedure searched the path from the input ports before it
